@@ -234,15 +234,15 @@ APB
 ===
 
 The slave follows APB4. Addresses are decoded from ``paddr[11:2]``, and
-``pprot`` is ignored. An access completes in its first access cycle unless it
-waits for a handshake (below). A write changes only the bytes whose ``pstrb``
-bits are set.
+``pprot`` is ignored. A write changes only the bytes whose ``pstrb`` bits are
+set. ID, CAP and STATUS are answered from the APB side and complete without
+wait states, also while the core is in reset.
 
-A write to CTRL or CMD starts a four-phase handshake that carries the value to
-the core. The write itself completes without wait states, and STATUS bit 3
-reads 1 until the core has taken the value. A write to CTRL or CMD, or a read
-of a counter snapshot, that finds a handshake in flight is held with ``pready``
-low until that handshake completes.
+CTRL, CMD and the counter snapshot are core registers. Every access to one of
+them, read or write, is carried to the core by a four-phase handshake and
+completes when the core acknowledges it. That takes 3 wait states, or 4 when
+the previous handshake is still closing. STATUS bit 3 reads 1 while a handshake
+is in flight. A read of CTRL returns the core's copy of the mode.
 
 An access ends with ``pslverr`` in these cases, and a write then changes
 nothing:
@@ -469,27 +469,30 @@ While the core is in reset, ``ing_credit`` and ``egr_valid`` are low, and an
 access to CTRL, CMD or a counter snapshot ends with ``pslverr``. The reset
 clears the window, so the blocks held in it and the block being sent are lost.
 It also clears the input buffer, the counters and their snapshot, a flush in
-progress and the core's copy of the mode, which becomes 0 (strong). The APB
-side keeps CTRL as written, so after ``rst_n`` alone you must write CTRL again
-to use a mode other than strong. A handshake in flight when ``rst_n`` asserts is
+progress and the core's copy of the mode, which becomes 0 (strong). CTRL reads
+that copy, so after ``rst_n`` alone it reads 0 and you must write it again to
+use a mode other than strong. A handshake in flight when ``rst_n`` asserts is
 abandoned and its access ends with ``pslverr``. The macro contents are not
 cleared, and the first block after the reset is not decoded against its
 predecessor.
 
 After ``rst_n`` rises, STATUS bit 0 falls within |core_ready_pclk| ``pclk``
 cycles. An access to a core register ends with ``pslverr`` while that bit reads
-1 and completes normally after it falls, and an access in the first ``pclk``
-cycle after ``rst_n`` rises can see either.
+1 and completes normally after it falls. An access decided at the first or
+second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, one decided at
+the fifth edge or later is served, and one decided at the third or fourth edge
+can see either.
 
 APB reset alone
 ---------------
 
 While ``presetn`` is low or its synchronized reset is active, the slave accepts
 no access (``pready`` and ``pslverr`` low, ``prdata`` zero). The APB registers
-take their reset values, so CTRL reads 0 until it is written. The core keeps its
-configuration and goes on decoding, and its counters and snapshot are kept. A
-write whose handshake is in flight when ``presetn`` asserts may or may not reach
-the core. An access whose setup phase falls in the first ``pclk`` cycle after
+take their reset values. The core keeps its configuration and goes on
+decoding, and its counters and snapshot are kept, so CTRL still reads the
+core's mode after the reset. A request that the APB side had already raised
+when ``presetn`` asserts is executed exactly once, and one not yet raised is not
+executed. An access whose setup phase falls in the first ``pclk`` cycle after
 ``presetn`` rises is held with ``pready`` low until the synchronized reset ends
 and then completes normally.
 
@@ -502,13 +505,20 @@ pipeline behind it.
 * ``rst_n`` must stay low until the APB side has seen the core reset through
   its synchronizer and ended any handshake in flight, and until the request
   that it then holds low has crossed back to the core, so that the core never
-  leaves reset with a stale request. That is |rst_n_min_clk| ``clk`` cycles
-  and |rst_n_min_pclk| ``pclk`` cycles, whichever is longer.
+  leaves reset with a stale request. That takes |rst_n_min_pclk| ``pclk``
+  periods plus |rst_n_min_clk| ``clk`` periods (34 ns in ``func``, 70 ns in
+  ``shift``). The core sets its in-reset flag within one ``clk`` period and the
+  flag reaches the APB side one period later. The APB side drops its request
+  within three ``pclk`` periods, and the drop crosses back within four ``clk``
+  periods, before the core's first edge out of reset.
 * ``presetn`` must stay low until the request that the reset drops has
   crossed to the core and the core's acknowledge has returned low to the APB
   side, so that the first write after the reset starts a clean handshake. That
-  is |presetn_min_clk| ``clk`` cycles and |presetn_min_pclk| ``pclk`` cycles,
-  whichever is longer.
+  takes |presetn_min_pclk| ``pclk`` periods plus |presetn_min_clk| ``clk``
+  periods (25 ns in ``func``, 70 ns in ``shift``). The request falls within one
+  ``pclk`` period, the core drops its acknowledge within four ``clk`` periods,
+  and the APB side sees it low within a further three ``pclk`` periods and one
+  ``clk`` period.
 
 When both resets are applied, each must meet its own minimum, and they can
 start and end in any order.
@@ -525,15 +535,13 @@ Where requests meet
    * - counter event and clear in the same core cycle
      - the counter holds the number of events of that cycle after it
    * - counter event and snapshot in the same core cycle
-     - the event is counted, and the order against the snapshot is free, so
-       it appears in that snapshot or the next
+     - the snapshot takes the count before that cycle, so the event appears in
+       the next snapshot
    * - snapshot and clear in one CMD write
      - the snapshot takes the counters before the clear
-   * - write to CTRL or CMD while a handshake is in flight
-     - ``pready`` is held low until the handshake completes, then the write
-       completes and starts its own
-   * - read of a counter snapshot while a handshake is in flight
-     - ``pready`` is held low until the handshake completes
+   * - access to a core register while a handshake is closing
+     - ``pready`` is held low one cycle longer, then the access runs its own
+       handshake
    * - flush requested while a flush is busy
      - no further effect
    * - flush and arriving traffic
@@ -552,8 +560,8 @@ Where requests meet
      - ``ing_credit`` and ``egr_valid`` stay low, and beats that arrive are
        dropped
 
-.. |core_ready_pclk| replace:: **[figure pending]**
-.. |rst_n_min_clk| replace:: **[figure pending]**
-.. |rst_n_min_pclk| replace:: **[figure pending]**
-.. |presetn_min_clk| replace:: **[figure pending]**
-.. |presetn_min_pclk| replace:: **[figure pending]**
+.. |core_ready_pclk| replace:: 5
+.. |rst_n_min_clk| replace:: 4
+.. |rst_n_min_pclk| replace:: 3
+.. |presetn_min_clk| replace:: 5
+.. |presetn_min_pclk| replace:: 2

@@ -1,0 +1,1234 @@
+// Polmont-SCD top-level testbench
+
+module scd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import scd_model_pkg::*;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CAP = 12'h004;
+  localparam bit [11:0] ADDR_CTRL = 12'h008;
+  localparam bit [11:0] ADDR_CMD = 12'h00C;
+  localparam bit [11:0] ADDR_STATUS = 12'h010;
+  localparam bit [11:0] ADDR_COUNTERS = 12'h020;
+  localparam int COUNTERS = 7;
+  localparam string COUNTER_NAME [COUNTERS] = '{"BLOCKS_IN", "BLOCKS_OUT", "WORDS_OUT", "FLIPS", "FAILS",
+                                                "FRAMING", "OVERFLOW"};
+  int latency_limit = 3076;
+  int latency_limit_two_slices = 3960;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [127:0] ing_data = '0;
+  logic ing_valid = 1'b0;
+  logic ing_sync = 1'b0;
+  logic ing_credit;
+  logic [127:0] egr_data;
+  logic egr_valid;
+  logic egr_ready = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [3:0] pstrb = '0;
+  logic [2:0] pprot = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  scd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ing_data(ing_data),
+    .ing_valid(ing_valid),
+    .ing_sync(ing_sync),
+    .ing_credit(ing_credit),
+    .egr_data(egr_data),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .pstrb(pstrb),
+    .pprot(pprot),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real pclk_ns = 9.97;
+  int timeout_us = 200;
+  int rst_n_clk_min = 24;
+  int rst_n_pclk_min = 8;
+  int presetn_clk_min = 24;
+  int presetn_pclk_min = 8;
+  int reset_step = 1;
+  int restart_encoder = 0;
+
+  // bench state
+  int errors = 0;
+  int error_prints = 0;
+  longint cycle = 0;
+  int slices = 3;
+  window_decoder decoder;
+  staircase_encoder encoder;
+  line_channel channel;
+  random_source source;
+  random_source timing;
+  real bit_error_rate = 1.0e-3;
+  int next_id = 0;
+  bit [1:0] core_mode = MODE_STRONG;
+  block_data received_blocks [int];
+  block_data clean_blocks [int];
+  bit [1:0] block_modes [int];
+
+  // sender state
+  typedef struct {
+    bit [127:0] data;
+    bit sync;
+    int block;
+    int index;
+  } beat_t;
+  beat_t beats [$];
+  bit sender_run = 1'b0;
+  int credits = 0;
+  real gap_chance = 0.0;
+  int pause_cycles = 0;
+  bit line_started = 1'b0;
+  longint credit_waits = 0;
+  bit waiting = 1'b0;
+  int wait_prints = 0;
+  longint beats_sent = 0;
+  int sending_block = -1;
+
+  // reference view of the ingress framing
+  bit hunting = 1'b1;
+  int beat_index = 0;
+  int current_block = -1;
+  bit current_pair_ok = 1'b0;
+  bit pair_ok_next = 1'b0;
+  longint blocks_in = 0;
+  longint framing_errors = 0;
+  longint first_beat_cycle [int];
+
+  // egress state
+  real ready_chance = 1.0;
+  released_block output_block;
+  int output_word = 0;
+  longint words_seen = 0;
+  longint words_total = 0;
+  longint first_word_cycle [int];
+  longint latency [int];
+  bit held_valid = 1'b0;
+  bit [127:0] held_data = '0;
+  int core_reset_edges = 0;
+  longint residual_bits = 0;
+  int blocks_checked = 0;
+
+  // report an error
+  function automatic void fail(string message);
+    errors++;
+    if (error_prints < 40) begin
+      $display("BENCH FAIL: %s (cycle %0d, %0.1f ns)", message, cycle, $realtime);
+    end
+    error_prints++;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      forever begin
+        #(pclk_ns / 2.0);
+        pclk = ~pclk;
+      end
+    join
+  end
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    #(real'(timeout_us) * 1000.0);
+    fail($sformatf("watchdog after %0d us in test %s", timeout_us, test_name));
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Follow the ingress framing rules for every beat that reaches the pins.
+  function automatic void frame_beat(beat_t beat);
+    if (beat.sync) begin
+      if (!hunting && beat_index != 0) begin
+        framing_errors++;
+        current_pair_ok = 1'b0;
+      end else if (hunting) begin
+        current_pair_ok = 1'b0;
+      end else begin
+        current_pair_ok = pair_ok_next;
+      end
+      hunting = 1'b0;
+      beat_index = 1;
+      current_block = beat.block;
+      first_beat_cycle[beat.block] = cycle + 1;
+      return;
+    end
+    if (hunting) begin
+      return;
+    end
+    if (beat_index == 0) begin
+      framing_errors++;
+      hunting = 1'b1;
+      return;
+    end
+    beat_index++;
+    if (beat_index == 512) begin
+      complete_block(current_block, current_pair_ok);
+      beat_index = 0;
+      pair_ok_next = 1'b1;
+    end
+  endfunction
+
+  // hand a block that the ingress completed to the model
+  function automatic void complete_block(int id, bit pair_ok);
+    block_data received;
+    received = received_blocks[id];
+    received.mode = core_mode;
+    block_modes[id] = core_mode;
+    blocks_in++;
+    decoder.push(received, pair_ok);
+    received_blocks.delete(id);
+  endfunction
+
+  // compare a finished output block with the sent payload
+  function automatic void count_residual(released_block done);
+    bit [127:0] sent [$];
+    int bits;
+    if (!clean_blocks.exists(done.id) || clean_blocks[done.id].mode != done.mode) begin
+      return;
+    end
+    clean_blocks[done.id].payload(sent);
+    bits = 0;
+    foreach (sent[w]) begin
+      bits += $countones(sent[w] ^ done.words[w]);
+    end
+    residual_bits += longint'(bits);
+    blocks_checked++;
+    clean_blocks.delete(done.id);
+  endfunction
+
+  // locate a payload bit in its block for mismatch reports
+  function automatic string payload_place(bit [1:0] mode, int word, int bit_index);
+    int target;
+    int count;
+    int r;
+    int c;
+    target = 128 * word + bit_index;
+    count = 0;
+    for (int tile = 0; tile < 256; tile++) begin
+      if (tile % 16 == 15) begin
+        continue;
+      end
+      for (int i = 0; i < 16; i++) begin
+        r = 16 * (tile / 16) + i;
+        for (int j = 0; j < 16; j++) begin
+          c = 16 * (tile % 16) + j;
+          if (c < payload_columns(row_is_strong(mode, r))) begin
+            if (count == target) begin
+              return $sformatf("tile %0d row %0d column %0d", tile, r, c);
+            end
+            count++;
+          end
+        end
+      end
+    end
+    return "outside the block";
+  endfunction
+
+  // take one payload word from the pins
+  function automatic void take_word(bit [127:0] word);
+    bit [127:0] difference;
+    int first_bit;
+    words_seen++;
+    words_total++;
+    if (output_block == null) begin
+      // R1: after a reset no word may leave before the first block's, whatever the memories held
+      if (decoder == null || decoder.outputs.size() == 0) begin
+        fail($sformatf("word %h leaves with no block released by the model", word));
+        return;
+      end
+      output_block = decoder.outputs.pop_front();
+      output_word = 0;
+      first_word_cycle[output_block.id] = cycle;
+      if (first_beat_cycle.exists(output_block.id)) begin
+        latency[output_block.id] = cycle - first_beat_cycle[output_block.id];
+      end
+    end
+    if (word != output_block.words[output_word]) begin
+      difference = word ^ output_block.words[output_word];
+      first_bit = 0;
+      while (!difference[first_bit]) begin
+        first_bit++;
+      end
+      fail($sformatf("block %0d (%s) word %0d: %0d bits differ, first at bit %0d (%s), got %h expected %h",
+                     output_block.id, mode_name(output_block.mode), output_word, $countones(difference),
+                     first_bit, payload_place(output_block.mode, output_word, first_bit), word,
+                     output_block.words[output_word]));
+    end
+    output_word++;
+    if (output_word == output_block.words.size()) begin
+      count_residual(output_block);
+      output_block = null;
+    end
+  endfunction
+
+  // sender, framing view and egress monitor
+  always @(posedge clk) begin
+    cycle++;
+
+    // check the pins while the core is in reset
+    if (!rst_n) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (core_reset_edges >= 2) begin
+      if (egr_valid) begin
+        fail("egr_valid high while the core is in reset");
+      end
+      if (ing_credit) begin
+        fail("ing_credit high while the core is in reset");
+      end
+    end
+
+    // R5: the sender's credit count is reset by rst_n and never exceeds the 8-beat buffer
+    if (!sender_run) begin
+      if (rst_n && ing_credit) begin
+        fail("credit returned while the sender is still in reset");
+      end
+      credits = 0;
+      line_started = 1'b0;
+      ing_valid <= 1'b0;
+      ing_sync <= 1'b0;
+    end else begin
+      if (ing_credit) begin
+        credits++;
+      end
+      if (credits > 8) begin
+        fail($sformatf("the ingress has returned %0d credits", credits));
+      end
+      if (pause_cycles > 0) begin
+        pause_cycles--;
+      end
+      if (beats.size() > 0 && pause_cycles == 0 && !(gap_chance > 0.0 && timing.chance(gap_chance))) begin
+        if (credits > 0) begin
+          waiting = 1'b0;
+          credits--;
+          ing_valid <= 1'b1;
+          ing_data <= beats[0].data;
+          ing_sync <= beats[0].sync;
+          sending_block = beats[0].block;
+          frame_beat(beats[0]);
+          void'(beats.pop_front());
+          beats_sent++;
+          line_started = 1'b1;
+        end else begin
+          ing_valid <= 1'b0;
+          if (line_started) begin
+            if (!waiting && wait_prints < 12) begin
+              $display("bench: sender waits for a credit at cycle %0d, block %0d at beat %0d", cycle,
+                       beats[0].block, beats[0].index);
+              wait_prints++;
+            end
+            waiting = 1'b1;
+            credit_waits++;
+          end
+        end
+      end else begin
+        ing_valid <= 1'b0;
+      end
+    end
+
+    // R7: valid/ready, a word once offered stays until taken
+    if (core_reset_edges == 0 && held_valid) begin
+      if (!egr_valid) begin
+        fail("egr_valid fell before the word was taken");
+      end else if (egr_data != held_data) begin
+        fail("egr_data changed before the word was taken");
+      end
+    end
+    if (core_reset_edges < 2 && egr_valid && egr_ready) begin
+      take_word(egr_data);
+    end
+    held_valid = egr_valid && !egr_ready && core_reset_edges == 0;
+    held_data = egr_data;
+    egr_ready <= ready_chance >= 1.0 || timing.chance(ready_chance);
+  end
+
+  // APB pins while the APB side is in reset
+  int apb_reset_edges = 0;
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+    end else begin
+      apb_reset_edges = 0;
+    end
+    if (apb_reset_edges >= 2 && (pready || pslverr || prdata != 0)) begin
+      fail($sformatf("APB outputs active during presetn (pready %b pslverr %b prdata %h)", pready, pslverr,
+                     prdata));
+    end
+  end
+
+  // sample the APB outputs at the edge
+  logic sampled_pready = 1'b0;
+  logic sampled_pslverr = 1'b0;
+  logic [31:0] sampled_prdata = '0;
+  always @(posedge pclk) begin
+    sampled_pready <= pready;
+    sampled_pslverr <= pslverr;
+    sampled_prdata <= prdata;
+  end
+
+  // One APB access, set up at once and ended just after the edge that completes it. Signals are
+  // driven a little after each edge, because Verilator lets a task's assignment made at an edge reach
+  // flops clocked by that same edge.
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            input bit [3:0] strobe, output bit [31:0] read_data, output bit error,
+                            output int waits);
+    #(pclk_ns / 20.0);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'(timing.next());
+    pstrb = write ? strobe : 4'b0000;
+    pprot = 3'(timing.next());
+    @(posedge pclk);
+    #(pclk_ns / 20.0);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      #(pclk_ns / 20.0);
+      if (sampled_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 2000) begin
+        fail($sformatf("APB access to %h never completes", address));
+        break;
+      end
+    end
+    read_data = sampled_prdata;
+    error = sampled_pslverr;
+    if (error && !write && read_data != 0) begin
+      fail($sformatf("read of %h with pslverr returns %h", address, read_data));
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] read_data);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, 0, 4'b0000, read_data, error, waits);
+    if (error) begin
+      fail($sformatf("read of %h ends with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    int waits;
+    apb_access(1'b1, address, data, 4'b1111, unused, error, waits);
+    if (error) begin
+      fail($sformatf("write of %h to %h ends with pslverr", data, address));
+    end
+  endtask
+
+  task automatic expect_read(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                             input string what);
+    bit [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected,
+                     mask));
+    end
+  endtask
+
+  // wait until the configuration handshake is idle
+  task automatic wait_handshake();
+    bit [31:0] status;
+    for (int k = 0; k < 200; k++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[3]) begin
+        return;
+      end
+    end
+    fail("STATUS handshake_busy never falls");
+  endtask
+
+  // write the rate mode and wait until the core holds it
+  task automatic set_mode(bit [1:0] mode);
+    apb_write(ADDR_CTRL, 32'(mode));
+    wait_handshake();
+    core_mode = mode;
+  endtask
+
+  // counter snapshot against the bench and the model
+  task automatic check_counters(string when);
+    bit [31:0] value;
+    longint expected [COUNTERS];
+    apb_write(ADDR_CMD, 32'h2);
+    wait_handshake();
+    expected[0] = blocks_in;
+    expected[1] = decoder.released;
+    expected[2] = words_seen;
+    expected[3] = decoder.flips;
+    expected[4] = decoder.fails;
+    expected[5] = framing_errors;
+    expected[6] = 0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), value);
+      $display("bench: %s %s = %0d (expected %0d)", when, COUNTER_NAME[k], value, expected[k]);
+      if (value != 32'(expected[k])) begin
+        fail($sformatf("%s: counter %s reads %0d, expected %0d", when, COUNTER_NAME[k], value, expected[k]));
+      end
+    end
+    if (decoder.words_out != words_seen) begin
+      fail($sformatf("%s: the model released %0d words and %0d left the pins", when, decoder.words_out,
+                     words_seen));
+    end
+  endtask
+
+  // clear the counters on both sides while the line is quiet
+  task automatic clear_counters();
+    apb_write(ADDR_CMD, 32'h4);
+    wait_handshake();
+    decoder.clear_counters();
+    blocks_in = 0;
+    framing_errors = 0;
+    words_seen = 0;
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // put an encoded, corrupted block on the sender's queue
+  task automatic queue_block(bit [1:0] mode, int length = 512, bit missing_sync = 1'b0);
+    block_data clean;
+    block_data received;
+    int errors_added;
+    int id;
+    id = next_id;
+    next_id++;
+    clean = encoder.encode(id, mode, source);
+    received = channel.corrupt(clean, errors_added);
+    clean_blocks[id] = clean;
+    received_blocks[id] = received;
+    for (int b = 0; b < length; b++) begin
+      beats.push_back('{received.beat(b), b == 0 && !missing_sync, id, b});
+    end
+  endtask
+
+  task automatic wait_sent();
+    longint start;
+    start = cycle;
+    while (beats.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("sender stuck with %0d beats left", beats.size()));
+        return;
+      end
+    end
+    wait_clk(2);
+  endtask
+
+  // wait until the model's released blocks have all left the pins
+  task automatic wait_released(int limit);
+    longint start;
+    start = cycle;
+    while (decoder.outputs.size() != 0 || output_block != null) begin
+      @(posedge clk);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%0d blocks released by the model have not left the pins (word %0d of block %0d)",
+                       decoder.outputs.size() + (output_block != null), output_word,
+                       output_block != null ? output_block.id : -1));
+        return;
+      end
+    end
+    wait_clk(20);
+  endtask
+
+  // R9: flush the window and check that every block leaves
+  task automatic flush_window();
+    bit [31:0] status;
+    int polls;
+    wait_sent();
+    apb_write(ADDR_CMD, 32'h1);
+    decoder.flush();
+    pair_ok_next = 1'b0;
+    $display("bench: flush requested at cycle %0d, %0d blocks to leave", cycle,
+             decoder.outputs.size() + (output_block != null));
+    wait_released(40000);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1]) begin
+      fail("STATUS flush_busy never falls");
+    end
+    $display("bench: flush done at cycle %0d", cycle);
+  endtask
+
+  // core reset alone, with the sender reset by the same rst_n
+  task automatic core_reset(int clk_cycles, int pclk_cycles, int sender_delay);
+    @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    sender_run = 1'b0;
+    @(posedge clk);
+    #(period_ns / 10.0);
+    decoder.clear();
+    output_block = null;
+    hunting = 1'b1;
+    beat_index = 0;
+    blocks_in = 0;
+    framing_errors = 0;
+    words_seen = 0;
+    core_mode = MODE_STRONG;
+    hold_reset(clk_cycles - 1, pclk_cycles);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    wait_clk(sender_delay);
+    #(period_ns / 10.0);
+    sender_run = 1'b1;
+  endtask
+
+  // hold a reset for the longer of its two minimum lengths
+  task automatic hold_reset(int clk_cycles, int pclk_cycles);
+    fork
+      wait_clk(clk_cycles);
+      wait_pclk(pclk_cycles);
+    join
+  endtask
+
+  // Apply both resets at their minimum lengths. Order 0 starts them together, order 1 starts presetn
+  // later and order 2 starts rst_n later, so they also end in different orders.
+  task automatic reset_both(int order);
+    fork
+      begin
+        if (order == 2) begin
+          wait_clk(37);
+        end
+        #(period_ns / 10.0);
+        rst_n = 1'b0;
+        sender_run = 1'b0;
+        wait_clk(1);
+        decoder.clear();
+        output_block = null;
+        hunting = 1'b1;
+        beat_index = 0;
+        blocks_in = 0;
+        framing_errors = 0;
+        words_seen = 0;
+        core_mode = MODE_STRONG;
+        hold_reset(rst_n_clk_min - 1, rst_n_pclk_min);
+        #(period_ns / 10.0);
+        rst_n = 1'b1;
+        sender_run = 1'b1;
+      end
+      begin
+        if (order == 1) begin
+          wait_pclk(3);
+        end
+        #(pclk_ns / 10.0);
+        presetn = 1'b0;
+        hold_reset(presetn_clk_min, presetn_pclk_min);
+        #(pclk_ns / 10.0);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // wait until the APB side sees the core out of reset
+  task automatic wait_core_ready();
+    bit [31:0] status;
+    for (int k = 0; k < 100; k++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[0]) begin
+        return;
+      end
+    end
+    fail("STATUS core_reset never falls");
+  endtask
+
+  // power-up, identity and slice count
+  task automatic start_up();
+    bit [31:0] cap;
+    reset_both(0);
+    wait_pclk(2);
+    wait_core_ready();
+    expect_read(ADDR_ID, 32'h5343_4401, '1, "ID");
+    apb_read(ADDR_CAP, cap);
+    slices = int'(cap[3:0]);
+    if (cap[31:4] != 28'h000_C065 || slices < 2 || slices > 4) begin
+      fail($sformatf("CAP reads %h", cap));
+    end
+    decoder.slices = slices;
+  endtask
+
+  // R8: with 2 slices the longer bound applies to blocks that meet strong pairs
+  function automatic int latency_bound(int id);
+    if (slices >= 3) begin
+      return latency_limit;
+    end
+    for (int k = id - 5; k <= id + 5; k++) begin
+      if (block_modes.exists(k) && block_modes[k] != MODE_WEAK) begin
+        return latency_limit_two_slices;
+      end
+    end
+    return latency_limit;
+  endfunction
+
+  // latency of every block of a continuous stretch, and its mean block time
+  task automatic check_latency(int first, int last, bit measure_rate, output int worst, output int rate);
+    worst = 0;
+    rate = 0;
+    for (int id = first; id <= last; id++) begin
+      if (!latency.exists(id)) begin
+        fail($sformatf("block %0d never reached the pins", id));
+        continue;
+      end
+      if (latency[id] > longint'(worst)) begin
+        worst = int'(latency[id]);
+      end
+      if (latency[id] > longint'(latency_bound(id))) begin
+        fail($sformatf("block %0d latency %0d cycles over the bound %0d", id, latency[id], latency_bound(id)));
+      end
+    end
+    // The first block after a reset is not decoded as a pair and leaves early, so the
+    // steady state starts with the second block.
+    if (measure_rate && first_word_cycle.exists(first + 1) && first_word_cycle.exists(last)) begin
+      rate = int'((first_word_cycle[last] - first_word_cycle[first + 1] + longint'((last - first - 1) / 2))
+                  / longint'(last - first - 1));
+    end
+    $display("bench: blocks %0d to %0d, worst latency %0d cycles", first, last, worst);
+  endtask
+
+  // R2: a continuous line is never held back for credits
+  task automatic check_no_credit_wait(string what);
+    $display("bench: %s, sender waited %0d cycles for credits", what, credit_waits);
+    if (credit_waits != 0) begin
+      fail($sformatf("%s: credits withheld for %0d cycles on a continuous line", what, credit_waits));
+    end
+  endtask
+
+  // Continuous traffic of one mode. R3: the weak run checks every word and the latency of every block
+  // with W4 issued after the engine pass and left out of the first of two sweeps.
+  task automatic run_continuous(bit [1:0] mode, int count, bit is_workload);
+    int worst;
+    int rate;
+    set_mode(mode);
+    credit_waits = 0;
+    for (int n = 0; n < count; n++) begin
+      queue_block(mode);
+    end
+    wait_sent();
+    check_no_credit_wait(mode_name(mode));
+    flush_window();
+    check_latency(0, count - 5, 1'b1, worst, rate);
+    check_counters(mode_name(mode));
+    if (is_workload) begin
+      $display("FIGURE block_cycles %0d", rate);
+      $display("FIGURE latency_cycles %0d", worst);
+      $display("FIGURE slices %0d", slices);
+      if (slices >= 3 && rate != 512) begin
+        fail($sformatf("block time %0d cycles on a continuous strong line, expected 512", rate));
+      end
+    end else begin
+      $display("bench: %s block time %0d cycles", mode_name(mode), rate);
+    end
+  endtask
+
+  // R4, R8: mode changes in both directions at block boundaries
+  task automatic run_modes();
+    bit [1:0] plan [] = '{MODE_STRONG, MODE_STRONG, MODE_STRONG, MODE_WEAK, MODE_WEAK, MODE_WEAK, MODE_WEAK,
+                          MODE_WEAK, MODE_STRONG, MODE_STRONG, MODE_STRONG, MODE_STRONG, MODE_STRONG,
+                          MODE_MIXED, MODE_MIXED, MODE_MIXED, MODE_MIXED, MODE_MIXED};
+    bit [31:0] status;
+    int worst;
+    int rate;
+    longint pause_start;
+    set_mode(plan[0]);
+    foreach (plan[n]) begin
+      if (plan[n] != core_mode) begin
+        wait_sent();
+        pause_start = cycle;
+        set_mode(plan[n]);
+        $display("bench: mode %s from block %0d, line paused %0d cycles", mode_name(plan[n]), n,
+                 cycle - pause_start);
+        queue_block(plan[n]);
+        wait_clk(100);
+        apb_read(ADDR_STATUS, status);
+        if (status[5:4] != plan[n]) begin
+          fail($sformatf("STATUS block_mode %0d after block %0d started in mode %0d", status[5:4], n,
+                         plan[n]));
+        end
+      end else begin
+        queue_block(plan[n]);
+      end
+    end
+    flush_window();
+    check_latency(0, plan.size() - 5, 1'b0, worst, rate);
+    $display("FIGURE mode_change_latency_cycles %0d", worst);
+    check_counters("modes");
+  endtask
+
+  // high BER, the line throttled without loss
+  task automatic run_high_ber();
+    set_mode(MODE_STRONG);
+    credit_waits = 0;
+    for (int n = 0; n < 10; n++) begin
+      queue_block(MODE_STRONG);
+    end
+    wait_sent();
+    $display("bench: high BER %0.4f, sender waited %0d cycles for credits", bit_error_rate, credit_waits);
+    flush_window();
+    check_counters("high BER");
+  endtask
+
+  // random egr_ready and ingress gaps, a flush, then a second burst
+  task automatic run_gaps();
+    set_mode(MODE_MIXED);
+    ready_chance = 0.6;
+    gap_chance = 0.1;
+    for (int n = 0; n < 6; n++) begin
+      queue_block(MODE_MIXED);
+      if (n == 2) begin
+        wait_sent();
+        pause_cycles = 300;
+      end
+    end
+    flush_window();
+    check_counters("first burst");
+    if (restart_encoder != 0) begin
+      $display("bench: the far-end encoder restarts from zeros");
+      encoder.restart();
+    end
+    set_mode(MODE_WEAK);
+    for (int n = 0; n < 6; n++) begin
+      queue_block(MODE_WEAK);
+    end
+    flush_window();
+    check_counters("second burst");
+  endtask
+
+  // framing errors with the far-end encoder continuing
+  task automatic run_framing();
+    bit [31:0] status;
+    set_mode(MODE_STRONG);
+    for (int n = 0; n < 4; n++) begin
+      queue_block(MODE_STRONG);
+    end
+
+    // cut a block after 100 beats, the next sync falls on its beat 100
+    queue_block(MODE_STRONG, 100);
+    for (int n = 0; n < 3; n++) begin
+      queue_block(MODE_STRONG);
+    end
+
+    // cut a block after one beat
+    queue_block(MODE_STRONG, 1);
+    queue_block(MODE_STRONG);
+    queue_block(MODE_STRONG);
+
+    // drop the sync of a whole block
+    queue_block(MODE_STRONG, 512, 1'b1);
+    for (int n = 0; n < 5; n++) begin
+      queue_block(MODE_STRONG);
+    end
+    while (sending_block != 11) begin
+      @(posedge clk);
+    end
+    wait_clk(100);
+    apb_read(ADDR_STATUS, status);
+    if (status[2]) begin
+      fail("STATUS in_sync reads 1 while the ingress hunts for sync");
+    end
+    while (sending_block != 13) begin
+      @(posedge clk);
+    end
+    apb_read(ADDR_STATUS, status);
+    if (!status[2]) begin
+      fail("STATUS in_sync reads 0 after sync was found again");
+    end
+    flush_window();
+    check_counters("framing");
+  endtask
+
+  // read after a reset in the first pclk cycle: pslverr or a normal read, as the interface allows
+  task automatic read_ctrl_after_core_reset(bit [1:0] written);
+    bit [31:0] value;
+    bit error;
+    int waits;
+    apb_access(1'b0, ADDR_CTRL, 0, 4'b0000, value, error, waits);
+    $display("bench: CTRL read in the first pclk cycle after rst_n: pslverr %b data %h", error, value);
+    if (!error && value != 32'(written)) begin
+      fail($sformatf("CTRL reads %h after the core reset, written %0d", value, written));
+    end
+  endtask
+
+  // core reset alone in mid-traffic and in a gap
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    set_mode(MODE_MIXED);
+    for (int n = 0; n < 8; n++) begin
+      queue_block(MODE_MIXED);
+    end
+    while (sending_block != 6) begin
+      @(posedge clk);
+    end
+    wait_clk(200);
+
+    // R1, R5: reset in mid-block, the sender leaves reset with rst_n
+    $display("bench: core reset in block %0d at cycle %0d", sending_block, cycle);
+    fork
+      core_reset(rst_n_clk_min, 30, 0);
+      begin
+        wait_pclk(3);
+        apb_access(1'b0, ADDR_CTRL, 0, 4'b0000, value, error, waits);
+        if (!error) begin
+          fail("CTRL read during the core reset ends without pslverr");
+        end
+        apb_access(1'b1, ADDR_CMD, 32'h4, 4'b1111, value, error, waits);
+        if (!error) begin
+          fail("CMD write during the core reset ends without pslverr");
+        end
+        apb_access(1'b0, ADDR_COUNTERS, 0, 4'b0000, value, error, waits);
+        if (!error) begin
+          fail("counter read during the core reset ends without pslverr");
+        end
+        expect_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS during the core reset");
+        expect_read(ADDR_ID, 32'h5343_4401, '1, "ID during the core reset");
+        if (!rst_n) begin
+          @(posedge rst_n);
+        end else begin
+          fail("core reset ended before the accesses during it");
+        end
+        read_ctrl_after_core_reset(MODE_MIXED);
+      end
+    join
+    wait_core_ready();
+    expect_read(ADDR_CTRL, 32'(MODE_MIXED), '1, "CTRL kept on the APB side");
+
+    // the rest of the cut block is dropped, the next blocks take the reset mode
+    for (int n = 0; n < 5; n++) begin
+      queue_block(MODE_STRONG);
+    end
+    wait_sent();
+    wait_clk(300);
+
+    // reset in a gap with the sender holding its credits, sender leaves reset 16 cycles late
+    $display("bench: core reset in a gap at cycle %0d", cycle);
+    fork
+      core_reset(rst_n_clk_min, rst_n_pclk_min, 16);
+      begin
+        @(posedge rst_n);
+        read_ctrl_after_core_reset(MODE_MIXED);
+      end
+    join
+    wait_core_ready();
+    set_mode(MODE_WEAK);
+    for (int n = 0; n < 7; n++) begin
+      queue_block(MODE_WEAK);
+    end
+    flush_window();
+    check_counters("after the core resets");
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic run_apb_reset();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    set_mode(MODE_WEAK);
+    for (int n = 0; n < 9; n++) begin
+      queue_block(MODE_WEAK);
+    end
+    while (sending_block != 5) begin
+      @(posedge clk);
+    end
+    $display("bench: APB reset at cycle %0d", cycle);
+    @(posedge pclk);
+    #(pclk_ns / 10.0);
+    presetn = 1'b0;
+    hold_reset(presetn_clk_min, presetn_pclk_min);
+    #(pclk_ns / 10.0);
+    presetn = 1'b1;
+
+    // access set up in the first pclk cycle after presetn rises
+    apb_access(1'b0, ADDR_ID, 0, 4'b0000, value, error, waits);
+    $display("bench: ID read in the first pclk cycle after presetn: %0d wait states", waits);
+    if (error || value != 32'h5343_4401) begin
+      fail($sformatf("ID read after presetn: pslverr %b data %h", error, value));
+    end
+    expect_read(ADDR_CTRL, 0, '1, "CTRL after presetn");
+    expect_read(ADDR_STATUS, 32'h14, 32'h3F, "STATUS after presetn");
+    flush_window();
+    check_counters("after the APB reset");
+  endtask
+
+  // both resets at minimum length over every cycle of a configuration transfer
+  task automatic run_resets();
+    bit [31:0] value;
+    longint start;
+    int transfer;
+    bit [1:0] mode;
+
+    // measure one transfer
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_handshake();
+    transfer = int'(cycle - start);
+    $display("bench: one CTRL transfer takes about %0d cycles", transfer);
+
+    for (int offset = 0; offset < transfer + 20; offset += reset_step) begin
+      mode = 2'(1 + offset % 2);
+      apb_write(ADDR_CTRL, 32'(mode));
+      wait_clk(offset);
+      reset_both(offset % 3);
+      wait_pclk(1);
+      wait_core_ready();
+      apb_read(ADDR_STATUS, value);
+      if (value[3:0] != 4'b0000) begin
+        fail($sformatf("offset %0d: STATUS %h after both resets", offset, value));
+      end
+      expect_read(ADDR_CTRL, 0, '1, $sformatf("offset %0d: CTRL after both resets", offset));
+      set_mode(2'(3 - mode));
+      expect_read(ADDR_CTRL, 32'(3 - mode), '1, $sformatf("offset %0d: CTRL written after both resets",
+                                                             offset));
+    end
+
+    // traffic after the loop
+    set_mode(MODE_MIXED);
+    for (int n = 0; n < 7; n++) begin
+      queue_block(MODE_MIXED);
+    end
+    flush_window();
+    check_counters("after the reset loop");
+  endtask
+
+  // every register, strobes, wait states and errors
+  task automatic run_registers();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit [11:0] unmapped [] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    bit [11:0] core_read [] = '{ADDR_CTRL, ADDR_CMD, 12'h020, 12'h038};
+    bit [11:0] read_only [] = '{ADDR_ID, ADDR_CAP, ADDR_STATUS, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
+                                12'h034, 12'h038};
+
+    // reset values
+    expect_read(ADDR_ID, 32'h5343_4401, '1, "ID");
+    expect_read(ADDR_CAP, 32'h000C_0650 | 32'(slices), '1, "CAP");
+    expect_read(ADDR_CTRL, 0, '1, "CTRL reset value");
+    expect_read(ADDR_CMD, 0, '1, "CMD");
+    expect_read(ADDR_STATUS, 0, '1, "STATUS at idle");
+    apb_write(ADDR_CMD, 32'h2);
+    wait_handshake();
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_read(ADDR_COUNTERS + 12'(4 * k), 0, '1, $sformatf("%s after reset", COUNTER_NAME[k]));
+    end
+
+    // a write with no handshake in flight completes at once, and reads start no handshake
+    wait_pclk(20);
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'b1111, value, error, waits);
+    $display("bench: CTRL write after 20 idle pclk cycles, %0d wait states", waits);
+    if (error || waits != 0) begin
+      fail($sformatf("CTRL write with no handshake in flight: pslverr %b, %0d wait states", error, waits));
+    end
+    wait_handshake();
+    wait_pclk(20);
+    apb_access(1'b1, ADDR_CMD, 32'h0, 4'b1111, value, error, waits);
+    $display("bench: CMD write after 20 idle pclk cycles, %0d wait states", waits);
+    if (error || waits != 0) begin
+      fail($sformatf("CMD write with no handshake in flight: pslverr %b, %0d wait states", error, waits));
+    end
+    wait_handshake();
+    wait_pclk(20);
+    foreach (core_read[k]) begin
+      apb_access(1'b0, core_read[k], 0, 4'b0000, value, error, waits);
+      $display("bench: read of %h, %0d wait states", core_read[k], waits);
+      expect_read(ADDR_STATUS, 0, 32'h8, $sformatf("STATUS handshake_busy after a read of %h", core_read[k]));
+      wait_pclk(20);
+    end
+
+    // byte strobes
+    apb_access(1'b1, ADDR_CTRL, 32'h2, 4'b0000, value, error, waits);
+    wait_handshake();
+    expect_read(ADDR_CTRL, 0, '1, "CTRL after a write with no strobe");
+    apb_access(1'b1, ADDR_CTRL, 32'hFFFF_FF02, 4'b1110, value, error, waits);
+    wait_handshake();
+    expect_read(ADDR_CTRL, 0, '1, "CTRL after a write of the upper bytes");
+    wait_pclk(20);
+    apb_access(1'b1, ADDR_CTRL, 32'hFFFF_FF01, 4'b0001, value, error, waits);
+    $display("bench: CTRL write with %0d wait states", waits);
+    if (error || waits != 0) begin
+      fail($sformatf("CTRL write: pslverr %b, %0d wait states", error, waits));
+    end
+    wait_handshake();
+    expect_read(ADDR_CTRL, 1, '1, "CTRL after a low-byte write");
+
+    // mode 3 is rejected
+    apb_access(1'b1, ADDR_CTRL, 32'h3, 4'b1111, value, error, waits);
+    if (!error) begin
+      fail("CTRL mode 3 accepted without pslverr");
+    end
+    expect_read(ADDR_CTRL, 1, '1, "CTRL after mode 3");
+
+    // a second write during the handshake waits for it
+    apb_write(ADDR_CTRL, 32'h2);
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'b1111, value, error, waits);
+    $display("bench: back-to-back CTRL write held for %0d wait states", waits);
+    if (error || waits == 0) begin
+      fail($sformatf("CTRL write during a handshake: pslverr %b, %0d wait states", error, waits));
+    end
+    apb_write(ADDR_CMD, 32'h2);
+    apb_access(1'b0, ADDR_COUNTERS, 0, 4'b0000, value, error, waits);
+    $display("bench: counter read during a snapshot held for %0d wait states", waits);
+    if (error || waits == 0) begin
+      fail($sformatf("counter read during a handshake: pslverr %b, %0d wait states", error, waits));
+    end
+    wait_handshake();
+    expect_read(ADDR_CTRL, 0, '1, "CTRL after the held write");
+
+    // unmapped addresses and read-only registers
+    foreach (unmapped[k]) begin
+      apb_access(1'b0, unmapped[k], 0, 4'b0000, value, error, waits);
+      if (!error) begin
+        fail($sformatf("read of unmapped %h without pslverr", unmapped[k]));
+      end
+      apb_access(1'b1, unmapped[k], 32'hFFFF_FFFF, 4'b1111, value, error, waits);
+      if (!error) begin
+        fail($sformatf("write to unmapped %h without pslverr", unmapped[k]));
+      end
+    end
+    foreach (read_only[k]) begin
+      apb_write(read_only[k], 32'hFFFF_FFFF);
+      wait_pclk(2);
+      expect_read(ADDR_STATUS, 0, 32'h8, $sformatf("STATUS handshake_busy after a write to read-only %h",
+                                                   read_only[k]));
+    end
+    expect_read(ADDR_ID, 32'h5343_4401, '1, "ID after a write");
+    expect_read(ADDR_CAP, 32'h000C_0650 | 32'(slices), '1, "CAP after a write");
+    expect_read(ADDR_COUNTERS, 0, '1, "BLOCKS_IN after a write");
+    expect_read(ADDR_STATUS, 0, 32'hFFFF_FFFB, "STATUS after a write");
+
+    // counters with traffic, then snapshot and clear together
+    set_mode(MODE_STRONG);
+    for (int n = 0; n < 6; n++) begin
+      queue_block(MODE_STRONG);
+    end
+    flush_window();
+    expect_read(ADDR_STATUS, 32'h4, 32'h3F, "STATUS after traffic");
+    check_counters("registers");
+    apb_write(ADDR_CMD, 32'h6);
+    wait_handshake();
+    expect_read(ADDR_COUNTERS, 32'(blocks_in), '1, "BLOCKS_IN snapshot taken with the clear");
+    decoder.clear_counters();
+    blocks_in = 0;
+    words_seen = 0;
+    check_counters("after the clear");
+    expect_read(ADDR_CMD, 0, '1, "CMD after writes");
+  endtask
+
+  // main sequence
+  initial begin
+    int wrong;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rst_n_clk=%d", rst_n_clk_min));
+    void'($value$plusargs("rst_n_pclk=%d", rst_n_pclk_min));
+    void'($value$plusargs("presetn_clk=%d", presetn_clk_min));
+    void'($value$plusargs("presetn_pclk=%d", presetn_pclk_min));
+    void'($value$plusargs("reset_step=%d", reset_step));
+    void'($value$plusargs("restart=%d", restart_encoder));
+    void'($value$plusargs("latency_bound=%d", latency_limit));
+    if (test_name == "high_ber") begin
+      bit_error_rate = 5.0e-3;
+    end
+    void'($value$plusargs("ber=%f", bit_error_rate));
+    $display("bench: test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns, BER %0.4f", test_name, seed, period_ns,
+             pclk_ns, bit_error_rate);
+
+    // check the model's decode rule first
+    source = new(longint'(seed));
+    timing = new(longint'(seed) + 1000);
+    wrong = row_rule_self_test(source, 2000);
+    if (wrong != 0) begin
+      fail($sformatf("model decode rule wrong on %0d of 2000 patterns", wrong));
+    end
+    encoder = new();
+    channel = new(longint'(seed) + 2000, bit_error_rate);
+    decoder = new(3);
+
+    start_up();
+    case (test_name)
+      "workload": run_continuous(MODE_STRONG, 18, 1'b1);
+      "weak": run_continuous(MODE_WEAK, 13, 1'b0);
+      "mixed": run_continuous(MODE_MIXED, 13, 1'b0);
+      "modes": run_modes();
+      "high_ber": run_high_ber();
+      "gaps": run_gaps();
+      "framing": run_framing();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "resets": run_resets();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("bench: %0d words checked, %0d blocks compared with the sent payload, %0d residual bits",
+             words_total, blocks_checked, residual_bits);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
