@@ -24,7 +24,7 @@ are named by their ``+test`` argument and flow runs by their stage.
      - serious
      - A valid bit per slot, cleared by a reset. Invalid pairs are neither
        decoded nor released, and the first pair after a reset is not decoded.
-     - ``+test=reset_core``, ``+test=workload`` (both start from random memory
+     - ``+test=core_reset``, ``+test=workload`` (both start from random memory
        contents)
    * - R2
      - The advance came a few cycles after a block's last beat and the next
@@ -54,7 +54,7 @@ are named by their ``+test`` argument and flow runs by their stage.
      - serious
      - The sender's credit count is reset by the same ``rst_n``. Beats before
        the first sync are dropped and beats into a full buffer are counted.
-     - ``+test=reset_core`` (OVERFLOW stays 0)
+     - ``+test=core_reset`` (OVERFLOW stays 0)
    * - R6
      - Chains stitched by location step from ``pclk`` to ``clk`` flops with no
        hold check, which breaks shift once the core tree has its insertion
@@ -71,7 +71,7 @@ are named by their ``+test`` argument and flow runs by their stage.
      - serious
      - ``egr_ready`` drives only the load enable of the output register through
        a buffer tree, within 520 ps.
-     - ``+test=gaps_flush`` (random ``egr_ready``), ``+test=workload`` (one
+     - ``+test=gaps`` (random ``egr_ready``), ``+test=workload`` (one
        word a cycle)
    * - R8
      - With 2 slices, strong pairs left in the window after a change out of
@@ -89,7 +89,7 @@ are named by their ``+test`` argument and flow runs by their stage.
      - None for a window decoder, because a block's columns belong to the next
        block's codewords. The bound assumes a continuous line, and a flush lets
        the end of a burst leave.
-     - ``+test=workload`` (bound on every block), ``+test=gaps_flush`` (every
+     - ``+test=workload`` (bound on every block), ``+test=gaps`` (every
        block leaves after the flush)
    * - R10
      - A 1R1W bank cannot take an update read and a decode read in one cycle,
@@ -106,14 +106,14 @@ are named by their ``+test`` argument and flow runs by their stage.
      - serious
      - ``pair_ok = 0`` for that block's pair. It is never decoded, updates into
        it are dropped, and its block is corrected by the next pair's columns.
-     - ``+test=framing``, ``+test=reset_core`` (encoder not restarted)
+     - ``+test=framing``, ``+test=core_reset`` (encoder not restarted)
    * - C2
      - A sender that leaves reset after the ingress misses the initial credits,
        and the line never starts.
      - serious
      - The first credit comes 16 cycles after the internal core reset ends, and
        the sender must have left reset by then.
-     - ``+test=reset_core`` (sender released 0 and 16 cycles after ``rst_n``
+     - ``+test=core_reset`` (sender released 0 and 16 cycles after ``rst_n``
        rises)
    * - C3
      - The engine could overwrite W0's syndromes before W0 was decoded.
@@ -133,4 +133,4 @@ are named by their ``+test`` argument and flow runs by their stage.
      - The first block after a flush had no defined predecessor.
      - serious
      - ``pair_ok = 0`` for that block.
-     - ``+test=gaps_flush`` (encoder continued and restarted)
+     - ``+test=gaps`` (encoder continued and restarted)

@@ -156,17 +156,19 @@ are active low, and every other port is active high.
      - 8
      - in
      - ``clk``, ``pclk`` in ``shift``
-     - 4 ns input delay in ``shift``
+     - 3 ns input delay in ``shift``
      - scan chain inputs
    * - ``scan_out``
      - 8
      - out
      - ``clk``, ``pclk`` in ``shift``
-     - 4 ns output delay in ``shift``
+     - 3 ns output delay in ``shift``
      - scan chain outputs
 
-The ingress and egress delays apply in ``func``. In ``shift`` both clocks run
-at 100 MHz and are timed as one clock. ``scan_en`` and ``test_mode`` are held
+The ingress, egress and APB delays apply in both modes. In ``shift`` both
+clocks run at 100 MHz and are timed as one clock. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output drives 10 fF, which stands for the wire
+to the neighbouring block. ``scan_en`` and ``test_mode`` are held
 constant in each mode (0 in ``func``, 1 in ``shift``).
 
 

@@ -1,0 +1,83 @@
+# Placement
+
+set flow_dir [file dirname [info script]]
+source $::env(PD_TECH)/tech.tcl
+source $flow_dir/scan.tcl
+read_db $::env(PD_FLOORPLAN_ODB)
+set block [ord::get_db_block]
+
+# Time at the slow corner
+foreach vt {LVT RVT SLVT} {
+  foreach lib $::tech::lib_files(WC_$vt) {
+    read_liberty $lib
+  }
+}
+set macro_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach macro {fakeram7_256x256 fakeregfile_64x64} {
+  read_liberty $macro_lib_dir/$macro.lib
+}
+read_sdc $::env(PD_SDC)
+source $::env(PD_TECH)/rc.tcl
+set_dont_use $::tech::dont_use
+set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
+
+# Insert taps in the threshold flavour that most cells use
+set flavour_count [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> suffix]} {
+    dict incr flavour_count $suffix
+  }
+}
+set main_suffix [lindex [lsort -stride 2 -index 1 -integer -decreasing $flavour_count] 0]
+set main_vt [dict get {L LVT R RVT SL SLVT} $main_suffix]
+tapcell \
+  -distance $::tech::tap_distance \
+  -tapcell_master [lindex $::tech::tap_cell($main_vt) 0] \
+  -endcap_master [lindex $::tech::tap_cell($main_vt) 0] \
+  -halo_width_x 2.0 \
+  -halo_width_y 2.0
+global_connect
+
+# Place globally, then stitch the chains by the flops' locations
+# Timing-driven mode is left off, because its rebuffering took over half an hour
+# an iteration at this size. Timing is repaired after legalization instead.
+global_placement -density $::env(PD_PLACE_DENSITY) -pad_left 1 -pad_right 1
+scan_stitch_chains $block $::env(PD_SCAN_CHAINS)
+
+# Read the constraints again, now that the scan ports drive and read the chains
+read_sdc $::env(PD_SDC)
+
+# Soften the channel blockages, which only steer global placement.
+# The legalizer takes a partial blockage as a hard one and would evict the port logic.
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+# Repair slew, load and long wires, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup and legalize the changes
+# The repair takes the worst tenth of the failing endpoints only, which keeps
+# the stage near ten minutes at 140,000 cells.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 10 -max_passes 4
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(PD_PLACE_ODB)
+
+# Draw the placement without the supply nets
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false} $::env(PD_PICTURE)
+puts "place: wrote $::env(PD_PLACE_ODB)"
