@@ -254,8 +254,13 @@ nothing:
   reads 1),
 * a write of mode 3 to CTRL.
 
-A read that ends with ``pslverr`` returns zero. A write to a read-only register
-is ignored without an error, and a read of CMD returns zero.
+A read that ends with ``pslverr`` returns zero. Three accesses to core
+registers carry nothing to the core, so they run no handshake and complete
+without wait states: a read of CMD, which returns zero, a write to a counter
+snapshot, which is read-only and ignored, and a write to CTRL or CMD with
+``pstrb[0]`` low, which changes nothing since every field lies in byte 0. While
+the core is in reset they end with ``pslverr`` like every other access to a
+core register.
 
 Register map
 ------------
@@ -474,7 +479,11 @@ It also clears the input buffer, the counters and their snapshot, a flush in
 progress and the core's copy of the mode, which becomes 0 (strong). CTRL reads
 that copy, so after ``rst_n`` alone it reads 0 and you must write it again to
 use a mode other than strong. A handshake in flight when ``rst_n`` asserts is
-abandoned and its access ends with ``pslverr``. The macro contents are not
+abandoned. An access decided after ``rst_n`` falls ends with ``pslverr`` if it
+is decided at the third ``pclk`` edge of the reset or later, or is still in
+progress at that edge. One decided before the reset can complete either way,
+because the core may have acknowledged it already, and a value that it wrote
+is then cleared by the reset. The macro contents are not
 cleared, and the first block after the reset is not decoded against its
 predecessor.
 

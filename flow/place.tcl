@@ -59,10 +59,10 @@ repair_design
 detailed_placement
 
 # Repair setup and legalize the changes
-# The repair takes the worst tenth of the failing endpoints only, which keeps
-# the stage near ten minutes at 140,000 cells.
+# Repair every failing endpoint: at 140,000 cells this took 12 minutes and left
+# WNS at -202 ps, where the worst tenth in 4 passes left -348 ps.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 10 -max_passes 4
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,6 +52,7 @@ module scd_dataport #(
   logic [255:0] ram_wdata_held;
   logic         ram_flip_write;
   logic [255:0] ram_wdata;
+  logic [255:0] flip_mask;
   logic [255:0] ram_rdata;
 
   logic eng_read_at_macro;
@@ -123,18 +124,15 @@ module scd_dataport #(
     end
   end
 
-  // The flip write-back holds the one-hot mask here and takes the old tile
-  // straight from the macro output below.
+  // Load the ingress tile every cycle with no enable, so the write bus ends
+  // in a plain register and no grant fans out to its 256 bits.
   always_ff @(posedge clk) begin
-    if (ing_grant) begin
-      ram_wdata_held <= ing_wr_data;
-    end else if (flip_pending) begin
-      ram_wdata_held <= 256'd1 << flip_bit_held;
-    end
+    ram_wdata_held <= ing_wr_data;
   end
 
   // merge the flip into the old tile
-  assign ram_wdata = ram_wdata_held ^ (ram_rdata & {256{ram_flip_write}});
+  assign flip_mask = 256'd1 << flip_bit_held;
+  assign ram_wdata = ram_flip_write ? (ram_rdata ^ flip_mask) : ram_wdata_held;
 
   scd_data_ram ram (
     .clk(clk),

@@ -45,6 +45,8 @@ module scd_egress (
   logic [2:0] tag_write;
   logic [2:0] tag_read;
   logic [2:0] tag_head;
+  logic [2:0] tag_next;
+  logic [2:0] tile_tag;
 
   logic [255:0] tile_in;
   logic tile_in_valid;
@@ -153,6 +155,7 @@ module scd_egress (
   end
 
   assign tag_head = tag[tag_read[1:0]];
+  assign tag_next = tag[2'(tag_read[1:0] + 2'd1)];
 
   // select the returning tile
   always_comb begin
@@ -178,6 +181,14 @@ module scd_egress (
     end
   end
 
+  // Pick the tag of the arriving tile a cycle ahead, so the gearbox selects
+  // and shifts from registers only.
+  always_ff @(posedge clk) begin
+    if (tile_in_valid) begin
+      tile_tag <= tile_valid ? tag_next : tag_head;
+    end
+  end
+
   // drop the parity columns of tile column 14
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -199,13 +210,13 @@ module scd_egress (
   end
 
   always_comb begin
-    if (!tag_head[0]) begin
+    if (!tile_tag[0]) begin
       chunk = tile;
       chunk_bytes = 6'd32;
-    end else if (tag_head[2:1] == scd_pkg::MODE_STRONG) begin
+    end else if (tile_tag[2:1] == scd_pkg::MODE_STRONG) begin
       chunk = 256'(tail_strong);
       chunk_bytes = 6'd8;
-    end else if (tag_head[2:1] == scd_pkg::MODE_WEAK) begin
+    end else if (tile_tag[2:1] == scd_pkg::MODE_WEAK) begin
       chunk = 256'(tail_weak);
       chunk_bytes = 6'd26;
     end else begin

@@ -52,6 +52,7 @@ module scd_flipq #(
   localparam int PENDING_W = 7;
   localparam int FLIP_COUNT_W = $clog2(FLIP_DEPTH + 1);
   localparam int CREDIT_W = $clog2(UPDATE_DEPTH + 1);
+  localparam int RESULT_POINTER_W = $clog2(RESULT_DEPTH);
 
   // slot arithmetic
   function automatic logic [2:0] slot_before(input logic [2:0] slot);
@@ -125,6 +126,10 @@ module scd_flipq #(
   logic [LANES-1:0]                     head_update_ok;
   logic [LANES-1:0][3:0]                head_bank;
   logic [LANES-1:0]                     head_ready;
+  logic [LANES-1:0]                     head_last;
+  logic [LANES-1:0][7:0]                head_tile;
+  logic [LANES-1:0][7:0]                head_bit;
+  logic [LANES-1:0][8:0]                head_source;
 
   // pair flags
   logic [5:0][2:0]                      pair_flags;
@@ -133,13 +138,18 @@ module scd_flipq #(
   // selection
   logic [$clog2(LANES)-1:0]             pointer;
   logic                                 select_valid;
+  logic [LANES-1:0]                     select_grant;
   logic [$clog2(LANES)-1:0]             select_lane;
 
   // space and credits
   logic [5:0][FLIP_COUNT_W-1:0]         flip_space;
   logic [11:0][CREDIT_W-1:0]            update_credit;
+  logic [5:0]                           space_ok;
+  logic [11:0]                          credit_ok;
   logic [5:0][PENDING_W-1:0]            result_count_slot;
   logic [5:0][PENDING_W-1:0]            update_count_slot;
+  logic [5:0][LANES-1:0]                update_to_slot;
+  logic [5:0][LANES-1:0]                pop_from_slot;
 
   // stage B
   logic                                 flip_b;
@@ -157,20 +167,60 @@ module scd_flipq #(
 
   // queue each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    scd_fifo #(
-      .WIDTH(ENTRY_W),
-      .DEPTH(RESULT_DEPTH)
-    ) queue (
-      .clk(clk),
-      .rst(rst),
-      .push(res_valid[lane]),
-      .push_data({res_tag[lane], res_count[lane], res_position[lane]}),
-      .pop(lane_pop[lane]),
-      .head(lane_head[lane]),
-      .empty(lane_empty[lane]),
-      .full(lane_full[lane]),
-      .count(lane_count[lane])
-    );
+    logic [RESULT_DEPTH-1:0][ENTRY_W-1:0] storage;
+    logic [RESULT_POINTER_W-1:0]          read_pointer;
+    logic [RESULT_POINTER_W-1:0]          write_pointer;
+    logic [RESULT_POINTER_W-1:0]          read_after;
+    logic [ENTRY_W-1:0]                   push_data;
+
+    // Keep the oldest entry in its own register, loaded from the entry
+    // behind it on a pop, so that the head decoding starts at a flop.
+    assign push_data = {res_tag[lane], res_count[lane], res_position[lane]};
+    assign read_after = (read_pointer == RESULT_POINTER_W'(RESULT_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    assign lane_empty[lane] = (lane_count[lane] == '0);
+    assign lane_full[lane] = (lane_count[lane] == RESULT_COUNT_W'(RESULT_DEPTH));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        lane_count[lane] <= '0;
+      end else begin
+        if (res_valid[lane]) begin
+          write_pointer <= (write_pointer == RESULT_POINTER_W'(RESULT_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (lane_pop[lane]) begin
+          read_pointer <= read_after;
+        end
+        if (res_valid[lane] && !lane_pop[lane]) begin
+          lane_count[lane] <= lane_count[lane] + 1'b1;
+        end else if (lane_pop[lane] && !res_valid[lane]) begin
+          lane_count[lane] <= lane_count[lane] - 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (res_valid[lane]) begin
+        storage[write_pointer] <= push_data;
+      end
+      if (lane_pop[lane] && (lane_count[lane] > RESULT_COUNT_W'(1))) begin
+        lane_head[lane] <= storage[read_after];
+      end else if (lane_pop[lane] || lane_empty[lane]) begin
+        lane_head[lane] <= push_data;
+      end
+    end
+
+    // Keep the error position of the head entry in a register as well.
+    always_ff @(posedge clk) begin
+      if (lane_pop[lane] && (lane_count[lane] > RESULT_COUNT_W'(1))) begin
+        head_position[lane] <= storage[read_after][8:0];
+      end else if (lane_pop[lane] || lane_empty[lane]) begin
+        head_position[lane] <= push_data[8:0];
+      end else if (select_grant[lane]) begin
+        head_position[lane] <= lane_head[lane][9*(lane_index[lane]+2'd1)+:9];
+      end
+    end
 
     assign result_free[lane] = RESULT_COUNT_W'(RESULT_DEPTH) - lane_count[lane];
 
@@ -178,7 +228,6 @@ module scd_flipq #(
     assign head_slot[lane] = lane_head[lane][39:37];
     assign head_row[lane] = lane_head[lane][36:29];
     assign head_count[lane] = lane_head[lane][28:27];
-    assign head_position[lane] = lane_head[lane][9*lane_index[lane]+:9];
     assign head_column[lane] = !head_position[lane][8];
     assign head_flip_slot[lane] = head_column[lane] ? slot_before(head_slot[lane]) : head_slot[lane];
     assign head_update_slot[lane] = head_column[lane] ? slot_before(head_slot[lane]) : slot_after(head_slot[lane]);
@@ -187,15 +236,22 @@ module scd_flipq #(
     assign head_update_ok[lane] = head_column[lane] ? head_flags[lane][1] : head_flags[lane][2];
     assign head_bank[lane] = {group_of(head_update_slot[lane]), head_position[lane][1:0]};
     assign head_ready[lane] = !lane_empty[lane]
-                            && (!head_flip_ok[lane] || (flip_space[head_flip_slot[lane]] != '0))
-                            && (!head_update_ok[lane] || (update_credit[head_bank[lane]] != '0));
+                            && (!head_flip_ok[lane] || space_ok[head_flip_slot[lane]])
+                            && (!head_update_ok[lane] || credit_ok[head_bank[lane]]);
 
-    assign lane_pop[lane] = select_valid && (select_lane == lane) && (lane_index[lane] + 2'd1 == head_count[lane]);
+    // A column error p of row r is bit [p][r] of the block before; a row
+    // error is bit [r][j] of the row's own block.
+    assign head_tile[lane] = head_column[lane] ? {head_position[lane][7:4], head_row[lane][7:4]} : {head_row[lane][7:4], head_position[lane][7:4]};
+    assign head_bit[lane] = head_column[lane] ? {head_position[lane][3:0], head_row[lane][3:0]} : {head_row[lane][3:0], head_position[lane][3:0]};
+    assign head_source[lane] = {head_column[lane], head_row[lane]};
+
+    assign head_last[lane] = (lane_index[lane] + 2'd1 == head_count[lane]);
+    assign lane_pop[lane] = select_grant[lane] && head_last[lane];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_index[lane] <= '0;
-      end else if (select_valid && (select_lane == lane)) begin
+      end else if (select_grant[lane]) begin
         lane_index[lane] <= lane_pop[lane] ? 2'd0 : lane_index[lane] + 2'd1;
       end
     end
@@ -216,9 +272,10 @@ module scd_flipq #(
 
   // Serve the lanes round robin, skipping a lane whose target queue is full
   // so that one busy macro or bank holds back no other.
+  // The grant is one-hot, so every field below is an AND-OR of the lanes.
   always_comb begin
     int candidate;
-    select_valid = 1'b0;
+    select_grant = '0;
     select_lane = '0;
     for (int step = LANES - 1; step >= 0; step--) begin
       candidate = int'(pointer) + step;
@@ -226,11 +283,14 @@ module scd_flipq #(
         candidate = candidate - LANES;
       end
       if (head_ready[candidate]) begin
-        select_valid = 1'b1;
+        select_grant = '0;
+        select_grant[candidate] = 1'b1;
         select_lane = ($clog2(LANES))'(candidate);
       end
     end
   end
+
+  assign select_valid = |select_grant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,33 +306,42 @@ module scd_flipq #(
       flip_b <= 1'b0;
       update_b <= 1'b0;
     end else begin
-      flip_b <= select_valid && head_flip_ok[select_lane];
-      update_b <= select_valid && head_update_ok[select_lane];
+      flip_b <= |(select_grant & head_flip_ok);
+      update_b <= |(select_grant & head_update_ok);
     end
   end
 
-  // A column error p of row r is bit [p][r] of the block before; a row error
-  // is bit [r][j] of the row's own block.
+  // take the fields of the granted lane
   always_ff @(posedge clk) begin
-    logic [7:0] row;
-    logic [8:0] position;
-    logic [7:0] index;
-    row = head_row[select_lane];
-    position = head_position[select_lane];
-    index = position[7:0];
-    if (select_valid) begin
-      flip_slot_b <= head_flip_slot[select_lane];
-      update_slot_b <= head_update_slot[select_lane];
-      update_row_b <= index;
-      if (head_column[select_lane]) begin
-        flip_tile_b <= {index[7:4], row[7:4]};
-        flip_bit_b <= {index[3:0], row[3:0]};
-        update_source_b <= {1'b1, row};
-      end else begin
-        flip_tile_b <= {row[7:4], index[7:4]};
-        flip_bit_b <= {row[3:0], index[3:0]};
-        update_source_b <= {1'b0, row};
+    logic [2:0] flip_slot;
+    logic [2:0] update_slot;
+    logic [7:0] update_row;
+    logic [7:0] tile;
+    logic [7:0] bit_index;
+    logic [8:0] source;
+    flip_slot = '0;
+    update_slot = '0;
+    update_row = '0;
+    tile = '0;
+    bit_index = '0;
+    source = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (select_grant[lane]) begin
+        flip_slot = flip_slot | head_flip_slot[lane];
+        update_slot = update_slot | head_update_slot[lane];
+        update_row = update_row | head_position[lane][7:0];
+        tile = tile | head_tile[lane];
+        bit_index = bit_index | head_bit[lane];
+        source = source | head_source[lane];
       end
+    end
+    if (select_valid) begin
+      flip_slot_b <= flip_slot;
+      update_slot_b <= update_slot;
+      update_row_b <= update_row;
+      flip_tile_b <= tile;
+      flip_bit_b <= bit_index;
+      update_source_b <= source;
     end
   end
 
@@ -321,8 +390,18 @@ module scd_flipq #(
     always_ff @(posedge clk) begin
       logic take;
       logic give;
-      take = select_valid && head_flip_ok[select_lane] && (head_flip_slot[select_lane] == 3'(m));
+      take = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        take = take | (select_grant[lane] && head_flip_ok[lane] && (head_flip_slot[lane] == 3'(m)));
+      end
       give = flip_valid[m] && flip_ready[m];
+      if (rst) begin
+        space_ok[m] <= 1'b1;
+      end else if (take) begin
+        space_ok[m] <= give ? (flip_space[m] != '0) : (flip_space[m] > FLIP_COUNT_W'(1));
+      end else begin
+        space_ok[m] <= give || (flip_space[m] != '0);
+      end
       if (rst) begin
         flip_space[m] <= FLIP_COUNT_W'(FLIP_DEPTH);
       end else if (take && !give) begin
@@ -339,7 +418,17 @@ module scd_flipq #(
   for (genvar k = 0; k < 12; k++) begin : gen_credit
     always_ff @(posedge clk) begin
       logic take;
-      take = select_valid && head_update_ok[select_lane] && (head_bank[select_lane] == 4'(k));
+      take = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        take = take | (select_grant[lane] && head_update_ok[lane] && (head_bank[lane] == 4'(k)));
+      end
+      if (rst) begin
+        credit_ok[k] <= 1'b1;
+      end else if (take) begin
+        credit_ok[k] <= upd_done[k] ? (update_credit[k] != '0) : (update_credit[k] > CREDIT_W'(1));
+      end else begin
+        credit_ok[k] <= upd_done[k] || (update_credit[k] != '0);
+      end
       if (rst) begin
         update_credit[k] <= CREDIT_W'(UPDATE_DEPTH);
       end else if (take && !upd_done[k]) begin
@@ -365,10 +454,11 @@ module scd_flipq #(
             arriving = arriving + 1'b1;
           end
         end
-        if (select_valid && lane_pop[select_lane] && (head_slot[select_lane] == 3'(s))) begin
-          arriving = arriving - 1'b1;
+        if (|(lane_pop & pop_from_slot[s])) begin
+          result_count_slot[s] <= result_count_slot[s] + arriving - 1'b1;
+        end else begin
+          result_count_slot[s] <= result_count_slot[s] + arriving;
         end
-        result_count_slot[s] <= result_count_slot[s] + arriving;
 
         finished = '0;
         for (int k = 0; k < 12; k++) begin
@@ -376,7 +466,7 @@ module scd_flipq #(
             finished = finished + 1'b1;
           end
         end
-        if (select_valid && head_update_ok[select_lane] && (head_update_slot[select_lane] == 3'(s))) begin
+        if (|(select_grant & head_update_ok & update_to_slot[s])) begin
           update_count_slot[s] <= update_count_slot[s] + 1'b1 - finished;
         end else begin
           update_count_slot[s] <= update_count_slot[s] - finished;
@@ -386,6 +476,11 @@ module scd_flipq #(
   end
 
   for (genvar s = 0; s < 6; s++) begin : gen_pending
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_target
+      assign update_to_slot[s][lane] = (head_update_slot[lane] == 3'(s));
+      assign pop_from_slot[s][lane] = (head_slot[lane] == 3'(s));
+    end
+
     assign results_pending[s] = (result_count_slot[s] != '0);
     assign updates_pending[s] = (update_count_slot[s] != '0);
   end
@@ -393,9 +488,21 @@ module scd_flipq #(
   // no queue overruns
   always_ff @(posedge clk) begin
     if (!rst) begin
+      for (int m = 0; m < 6; m++) begin
+        assert (space_ok[m] == (flip_space[m] != '0))
+          else $error("flipq: space flag of macro %0d is stale", m);
+      end
+      for (int k = 0; k < 12; k++) begin
+        assert (credit_ok[k] == (update_credit[k] != '0))
+          else $error("flipq: credit flag of bank %0d is stale", k);
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(res_valid[lane] && lane_full[lane]))
           else $error("flipq: result queue of lane %0d overflows", lane);
+        assert (!(lane_pop[lane] && lane_empty[lane]))
+          else $error("flipq: result queue of lane %0d underflows", lane);
+        assert (lane_empty[lane] || (head_position[lane] == lane_head[lane][9*lane_index[lane]+:9]))
+          else $error("flipq: head position of lane %0d is stale", lane);
       end
     end
   end

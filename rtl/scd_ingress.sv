@@ -67,6 +67,9 @@ module scd_ingress (
   logic [128:0] head_entry;
   logic [127:0] head_data;
   logic head_sync;
+  logic push;
+  logic head_sync_next;
+  logic second_sync;
 
   // credits
   logic [4:0] start_count;
@@ -113,7 +116,10 @@ module scd_ingress (
   logic queue_push;
   logic queue_pop;
   logic [255:0] push_data;
-  logic egress_clear;
+  logic queue_read;
+  logic queue_write;
+  logic [1:0] queue_clear;
+  logic [1:0] queue_clear_next;
   logic engine_clear_low;
   logic engine_clear_high;
 
@@ -160,31 +166,52 @@ module scd_ingress (
   end
 
   // fill the credit buffer; a beat that finds it full is dropped
-  assign buffer_count = buffer_write - buffer_read;
   assign buffer_full = buffer_count[3];
-  assign buffer_empty = (buffer_count == 4'd0);
+  assign push = pin_valid && !buffer_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write <= 4'd0;
+      buffer_count <= 4'd0;
+      buffer_empty <= 1'b1;
       cnt_overflow <= 1'b0;
     end else begin
       cnt_overflow <= pin_valid && buffer_full;
-      if (pin_valid && !buffer_full) begin
+      if (push) begin
         buffer_write <= buffer_write + 4'd1;
       end
+      buffer_count <= buffer_count + 4'(push) - 4'(pop);
+      buffer_empty <= (buffer_count + 4'(push) - 4'(pop)) == 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pin_valid && !buffer_full) begin
+    if (push) begin
       buffer[buffer_write[2:0]] <= {pin_sync, pin_data};
     end
   end
 
   assign head_entry = buffer[buffer_read[2:0]];
   assign head_data = head_entry[127:0];
-  assign head_sync = head_entry[128];
+
+  // Keep the sync flag of the head in a register, forwarding a beat that is
+  // written into the next head entry, to keep the buffer index off the pop
+  // decision.
+  assign second_sync = (buffer_count == 4'd1) ? pin_sync : second_entry[128];
+
+  always_comb begin
+    if (pop) begin
+      head_sync_next = second_sync;
+    end else if (buffer_empty) begin
+      head_sync_next = pin_sync;
+    end else begin
+      head_sync_next = head_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_sync <= head_sync_next;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,41 +398,54 @@ module scd_ingress (
   assign push_data = {beat_data, tile_low};
   assign queue_push = beat_valid && beat_index_held[0];
 
-  // check the egress interlock on the queue head
-  assign egress_clear = !(egr_active_seen && (egr_slot_seen == queue_slot[0])) || (9'(queue_addr[0]) < egr_tile_ptr_seen);
-  assign ing_wr_valid = (queue_count != 2'd0) && egress_clear;
-  assign ing_wr_slot = queue_slot[0];
-  assign ing_wr_addr = queue_addr[0];
-  assign ing_wr_data = queue_data[0];
-  assign queue_pop = ing_wr_valid && (|ing_wr_ready);
-
-  // keep the head of the write queue in entry 0
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= 2'd0;
-    end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+  // Check the egress interlock of each entry a cycle ahead, so the write
+  // request leaves from registers.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_comb begin
+      if (queue_push && (queue_write == 1'(e))) begin
+        queue_clear_next[e] = !(egr_active_seen && (egr_slot_seen == block_slot))
+                              || (9'(beat_index_held[8:1]) < egr_tile_ptr_seen);
+      end else begin
+        queue_clear_next[e] = !(egr_active_seen && (egr_slot_seen == queue_slot[e]))
+                              || (9'(queue_addr[e]) < egr_tile_ptr_seen);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop && (queue_count == 2'd2)) begin
-      queue_data[0] <= queue_data[1];
-      queue_addr[0] <= queue_addr[1];
-      queue_slot[0] <= queue_slot[1];
-      queue_last[0] <= queue_last[1];
-    end else if (queue_push && ((queue_count == 2'd0) || (queue_pop && (queue_count == 2'd1)))) begin
-      queue_data[0] <= push_data;
-      queue_addr[0] <= beat_index_held[8:1];
-      queue_slot[0] <= block_slot;
-      queue_last[0] <= (beat_index_held == 9'd511);
-    end
+    queue_clear <= queue_clear_next;
+  end
 
-    if (queue_push && ((queue_count == 2'd2) || ((queue_count == 2'd1) && !queue_pop))) begin
-      queue_data[1] <= push_data;
-      queue_addr[1] <= beat_index_held[8:1];
-      queue_slot[1] <= block_slot;
-      queue_last[1] <= (beat_index_held == 9'd511);
+  assign ing_wr_valid = (queue_count != 2'd0) && queue_clear[queue_read];
+  assign ing_wr_slot = queue_slot[queue_read];
+  assign ing_wr_addr = queue_addr[queue_read];
+  assign ing_wr_data = queue_data[queue_read];
+  assign queue_pop = ing_wr_valid && (|ing_wr_ready);
+
+  // A pop moves only the read pointer, to keep the grant off the tile
+  // registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (queue_pop) begin
+        queue_read <= !queue_read;
+      end
+      if (queue_push) begin
+        queue_write <= !queue_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= push_data;
+      queue_addr[queue_write] <= beat_index_held[8:1];
+      queue_slot[queue_write] <= block_slot;
+      queue_last[queue_write] <= (beat_index_held == 9'd511);
     end
   end
 
@@ -525,7 +565,7 @@ module scd_ingress (
       ing_blk_done <= last_tile_written && last_rmw_done;
       if (last_tile_written && last_rmw_done) begin
         last_tile_written <= 1'b0;
-      end else if (queue_pop && queue_last[0]) begin
+      end else if (queue_pop && queue_last[queue_read]) begin
         last_tile_written <= 1'b1;
       end
       if (last_tile_written && last_rmw_done) begin

@@ -84,7 +84,9 @@ module scd_sched #(
   output logic                                    cnt_block_out
 );
 
-  localparam int BUFFER_DEPTH = NUM_SLICES + 2;
+  // One octet more than the read loop needs, because the dispatcher returns
+  // its octet credit a cycle after the octet leaves.
+  localparam int BUFFER_DEPTH = NUM_SLICES + 3;
   localparam int WB_DEPTH = 2 * NUM_SLICES + 6;
   localparam int RESULT_DEPTH = (NUM_SLICES == 2) ? 8 : 6;
   localparam int FLIP_DEPTH = 8;

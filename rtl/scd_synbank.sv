@@ -24,15 +24,13 @@ module scd_synbank (
   logic [5:0]  read_addr_q;
   logic        write_q;
   logic [5:0]  write_addr_q;
-  logic [5:0]  write_mask_q;
 
   // read-modify-write stage
   logic        rmw_stage;
   logic [5:0]  rmw_addr;
-  logic        forward_hit;
+  logic [63:0] forward_select;
   logic [63:0] forward_data;
-  logic        forward_full;
-  logic [5:0]  forward_code;
+  logic [63:0] write_mask_bits;
 
   // macro side
   logic        ram_wen;
@@ -40,7 +38,6 @@ module scd_synbank (
   logic [63:0] ram_wdata;
   logic [63:0] ram_wmask;
   logic [63:0] ram_rdata;
-  logic [63:0] forward_mask;
 
   // expand a mask code, per half: [0] syndrome and parity, [1] strength, [2] flags
   function automatic logic [63:0] expand_mask(input logic [5:0] code);
@@ -74,10 +71,19 @@ module scd_synbank (
     end
     if (cmd_write) begin
       write_addr_q <= cmd_write_addr;
-      write_mask_q <= cmd_write_mask;
     end
     if (read_q) begin
       rmw_addr <= read_addr_q;
+    end
+  end
+
+  // Expand the write mask a cycle ahead, so that the macro mask pins and the
+  // forward select come straight from flops.
+  always_ff @(posedge clk) begin
+    if (rmw_q) begin
+      write_mask_bits <= '1;
+    end else if (cmd_write) begin
+      write_mask_bits <= expand_mask(cmd_write_mask);
     end
   end
 
@@ -85,23 +91,22 @@ module scd_synbank (
   // macro returns the old word for it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      forward_hit <= 1'b0;
+      forward_select <= '0;
+    end else if (read_q && ram_wen && (ram_waddr == read_addr_q)) begin
+      forward_select <= write_mask_bits;
     end else begin
-      forward_hit <= read_q && ram_wen && (ram_waddr == read_addr_q);
+      forward_select <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ram_wen) begin
       forward_data <= ram_wdata;
-      forward_full <= rmw_stage;
-      forward_code <= write_mask_q;
     end
   end
 
   // merge the forwarded write
-  assign forward_mask = forward_full ? '1 : expand_mask(forward_code);
-  assign read_data = forward_hit ? ((ram_rdata & ~forward_mask) | (forward_data & forward_mask)) : ram_rdata;
+  assign read_data = (ram_rdata & ~forward_select) | (forward_data & forward_select);
 
   // A write-back rewrites the whole word, which is exact because the read
   // already holds every earlier write.
@@ -110,14 +115,14 @@ module scd_synbank (
       ram_wen = 1'b1;
       ram_waddr = rmw_addr;
       ram_wdata = read_data ^ {3'b000, rmw_delta[57:29], 3'b000, rmw_delta[28:0]};
-      ram_wmask = '1;
     end else begin
       ram_wen = write_q;
       ram_waddr = write_addr_q;
       ram_wdata = write_data;
-      ram_wmask = expand_mask(write_mask_q);
     end
   end
+
+  assign ram_wmask = write_mask_bits;
 
   scd_syn_ram memory (
     .clk(clk),

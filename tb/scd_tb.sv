@@ -78,10 +78,10 @@ module scd_tb;
   real period_ns = 1.0;
   real pclk_ns = 9.97;
   int timeout_us = 200;
-  int rst_n_clk_min = 24;
-  int rst_n_pclk_min = 8;
-  int presetn_clk_min = 24;
-  int presetn_pclk_min = 8;
+  int rst_n_pclk_min = 3;
+  int rst_n_clk_min = 4;
+  int presetn_pclk_min = 2;
+  int presetn_clk_min = 5;
   int reset_step = 1;
   int restart_encoder = 0;
 
@@ -402,6 +402,42 @@ module scd_tb;
     end
   end
 
+  // pclk edges counted around the resets
+  longint pclk_edges = 0;
+  int core_rise_edges = 1000000;
+  int core_low_edges = 0;
+  int apb_rise_edges = 1000000;
+  int presetn_falls = 0;
+  bit handshake_history = 1'b0;
+  longint last_core_done = 0;
+  int last_decision_edge = 0;
+  realtime core_release_at = 0.0;
+  realtime last_pclk_edge = 0.0;
+  always @(posedge pclk) begin
+    pclk_edges++;
+    last_pclk_edge = $realtime;
+    if (!rst_n) begin
+      core_rise_edges = 0;
+      core_low_edges++;
+    end else begin
+      core_low_edges = 0;
+      if (core_rise_edges < 1000000) begin
+        core_rise_edges++;
+      end
+    end
+    if (!presetn) begin
+      apb_rise_edges = 0;
+    end else if (apb_rise_edges < 1000000) begin
+      apb_rise_edges++;
+    end
+    if (!rst_n || !presetn) begin
+      handshake_history = 1'b0;
+    end
+  end
+  always @(negedge presetn) begin
+    presetn_falls++;
+  end
+
   // sample the APB outputs at the edge
   logic sampled_pready = 1'b0;
   logic sampled_pslverr = 1'b0;
@@ -412,12 +448,116 @@ module scd_tb;
     sampled_prdata <= prdata;
   end
 
+  // Check every access against the APB rules. Edges are counted from the last rise of rst_n, and
+  // the closing of a handshake ends at most 4 pclk plus 5 clk periods after its access completes.
+  bit access_abandoned = 1'b0;
+  function automatic void check_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                       bit [31:0] read_data, bit error, int waits, longint setup_edge,
+                                       bit history, int decision_rise, int decision_low,
+                                       bit decision_in_reset);
+    bit core_register;
+    bit carried;
+    bit apb_register;
+    bit after_presetn;
+    bit reset_error;
+    bit served;
+    bit rejected;
+    longint gap;
+    string what;
+    core_register = address[11:2] == ADDR_CTRL[11:2] || address[11:2] == ADDR_CMD[11:2] ||
+                    (address[11:2] >= ADDR_COUNTERS[11:2] && address[11:2] < ADDR_COUNTERS[11:2] + COUNTERS);
+    // A CMD read, a snapshot write and a write without byte 0 carry nothing to the core.
+    carried = core_register && !(!write && address[11:2] == ADDR_CMD[11:2]) &&
+              !(write && address[11:2] >= ADDR_COUNTERS[11:2]) && !(write && !strobe[0]);
+    apb_register = address[11:2] == ADDR_ID[11:2] || address[11:2] == ADDR_CAP[11:2] ||
+                   address[11:2] == ADDR_STATUS[11:2];
+    after_presetn = apb_rise_edges < waits + 4;
+    gap = setup_edge - last_core_done - 1;
+    what = $sformatf("%s of %h", write ? "write" : "read", address);
+
+    // core reset around the access
+    // An access decided before rst_n falls may have been acknowledged already, so its outcome is free.
+    reset_error = (decision_in_reset && decision_low >= 3) || (decision_in_reset && core_low_edges >= 3) ||
+                  (!decision_in_reset && decision_rise <= 2);
+    served = rst_n && !decision_in_reset && decision_rise >= 5 && core_rise_edges >= waits + 5;
+    rejected = write && address[11:2] == ADDR_CTRL[11:2] && strobe[0] && data[1:0] == 2'd3;
+
+    // core registers
+    if (core_register) begin
+      if (reset_error && !error) begin
+        fail($sformatf("%s decided at pclk edge %0d after rst_n rose (%0d edges in reset), %0d wait states, %0d edges in reset at its end, ends without pslverr",
+                       what, decision_in_reset ? 0 : decision_rise, decision_low, waits, core_low_edges));
+      end
+      if (served && !rejected && error) begin
+        fail($sformatf("%s decided at pclk edge %0d after rst_n rose ends with pslverr", what, decision_rise));
+      end
+      if (error || after_presetn || !rst_n) begin
+        handshake_history = 1'b0;
+        return;
+      end
+      if (!carried) begin
+        if (waits != 0) begin
+          fail($sformatf("%s carries nothing to the core: %0d wait states, expected none", what, waits));
+        end
+        if (!write && read_data != 0) begin
+          fail($sformatf("read of CMD returns %h", read_data));
+        end
+        return;
+      end
+      if (history && gap == 0 && waits != 4) begin
+        fail($sformatf("%s right after a core access: %0d wait states, expected 4", what, waits));
+      end else if (history && gap >= 5 && waits != 3) begin
+        fail($sformatf("%s %0d pclk cycles after a core access: %0d wait states, expected 3", what, gap, waits));
+      end else if (waits != 3 && waits != 4) begin
+        fail($sformatf("%s: %0d wait states, expected 3 or 4", what, waits));
+      end
+      if (!write && address[11:2] == ADDR_CMD[11:2] && read_data != 0) begin
+        fail($sformatf("read of CMD returns %h", read_data));
+      end
+      handshake_history = 1'b1;
+      last_core_done = pclk_edges;
+      return;
+    end
+
+    // registers answered from the APB side
+    if (apb_register && !after_presetn) begin
+      if (error || waits != 0) begin
+        fail($sformatf("%s: pslverr %b, %0d wait states, expected none (%0d pclk edges after presetn rose)", what,
+                       error, waits, apb_rise_edges));
+      end
+      if (!write && address[11:2] == ADDR_STATUS[11:2]) begin
+        if (!decision_in_reset && decision_rise <= 2 && !read_data[0]) begin
+          fail($sformatf("STATUS core_reset reads 0 at pclk edge %0d after rst_n rose", decision_rise));
+        end
+        if (served && read_data[0]) begin
+          fail($sformatf("STATUS core_reset reads 1 at pclk edge %0d after rst_n rose", decision_rise));
+        end
+        if (decision_in_reset && decision_low >= 3 && !read_data[0]) begin
+          fail($sformatf("STATUS core_reset reads 0 after %0d pclk edges in reset", decision_low));
+        end
+        if (history && gap == 0 && !read_data[3]) begin
+          fail("STATUS handshake_busy reads 0 right after a core access, in its closing");
+        end
+        if (history && gap >= 5 && read_data[3]) begin
+          fail($sformatf("STATUS handshake_busy reads 1 %0d pclk cycles after the last core access", gap));
+        end
+      end
+    end
+  endfunction
+
   // One APB access, set up at once and ended just after the edge that completes it. Signals are
   // driven a little after each edge, because Verilator lets a task's assignment made at an edge reach
   // flops clocked by that same edge.
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                             input bit [3:0] strobe, output bit [31:0] read_data, output bit error,
                             output int waits);
+    int falls;
+    longint setup_edge;
+    bit history;
+    int decision_rise;
+    int decision_low;
+    bit decision_in_reset;
+    falls = presetn_falls;
     #(pclk_ns / 20.0);
     psel = 1'b1;
     penable = 1'b0;
@@ -428,11 +568,22 @@ module scd_tb;
     pprot = 3'(timing.next());
     @(posedge pclk);
     #(pclk_ns / 20.0);
+    setup_edge = pclk_edges;
+    history = handshake_history;
     penable = 1'b1;
     waits = 0;
     forever begin
       @(posedge pclk);
       #(pclk_ns / 20.0);
+      if (waits == 0) begin
+        decision_rise = core_rise_edges;
+        decision_low = core_low_edges;
+        decision_in_reset = !rst_n;
+        last_decision_edge = decision_in_reset ? 0 : decision_rise;
+      end
+      if (presetn_falls != falls) begin
+        break;
+      end
       if (sampled_pready) begin
         break;
       end
@@ -444,11 +595,18 @@ module scd_tb;
     end
     read_data = sampled_prdata;
     error = sampled_pslverr;
+    psel = 1'b0;
+    penable = 1'b0;
+    access_abandoned = presetn_falls != falls;
+    if (access_abandoned) begin
+      handshake_history = 1'b0;
+      return;
+    end
     if (error && !write && read_data != 0) begin
       fail($sformatf("read of %h with pslverr returns %h", address, read_data));
     end
-    psel = 1'b0;
-    penable = 1'b0;
+    check_access(write, address, data, strobe, read_data, error, waits, setup_edge, history, decision_rise,
+                 decision_low, decision_in_reset);
   endtask
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] read_data);
@@ -612,11 +770,14 @@ module scd_tb;
   endtask
 
   // core reset alone, with the sender reset by the same rst_n
-  task automatic core_reset(int clk_cycles, int pclk_cycles, int sender_delay);
+  task automatic core_reset(int pclk_cycles, int clk_cycles, int sender_delay);
+    realtime fall;
     @(posedge clk);
     #(period_ns / 10.0);
     rst_n = 1'b0;
     sender_run = 1'b0;
+    fall = $realtime;
+    core_release_at = fall + reset_length(pclk_cycles, clk_cycles);
     @(posedge clk);
     #(period_ns / 10.0);
     decoder.clear();
@@ -627,33 +788,32 @@ module scd_tb;
     framing_errors = 0;
     words_seen = 0;
     core_mode = MODE_STRONG;
-    hold_reset(clk_cycles - 1, pclk_cycles);
-    #(period_ns / 10.0);
+    #(core_release_at - $realtime);
     rst_n = 1'b1;
     wait_clk(sender_delay);
     #(period_ns / 10.0);
     sender_run = 1'b1;
   endtask
 
-  // hold a reset for the longer of its two minimum lengths
-  task automatic hold_reset(int clk_cycles, int pclk_cycles);
-    fork
-      wait_clk(clk_cycles);
-      wait_pclk(pclk_cycles);
-    join
-  endtask
+  // length of a reset in pclk and clk periods
+  function automatic realtime reset_length(int pclk_cycles, int clk_cycles);
+    return real'(pclk_cycles) * pclk_ns + real'(clk_cycles) * period_ns;
+  endfunction
 
   // Apply both resets at their minimum lengths. Order 0 starts them together, order 1 starts presetn
   // later and order 2 starts rst_n later, so they also end in different orders.
   task automatic reset_both(int order);
     fork
       begin
+        realtime fall;
         if (order == 2) begin
           wait_clk(37);
         end
         #(period_ns / 10.0);
         rst_n = 1'b0;
         sender_run = 1'b0;
+        fall = $realtime;
+        core_release_at = fall + reset_length(rst_n_pclk_min, rst_n_clk_min);
         wait_clk(1);
         decoder.clear();
         output_block = null;
@@ -663,8 +823,7 @@ module scd_tb;
         framing_errors = 0;
         words_seen = 0;
         core_mode = MODE_STRONG;
-        hold_reset(rst_n_clk_min - 1, rst_n_pclk_min);
-        #(period_ns / 10.0);
+        #(core_release_at - $realtime);
         rst_n = 1'b1;
         sender_run = 1'b1;
       end
@@ -674,8 +833,7 @@ module scd_tb;
         end
         #(pclk_ns / 10.0);
         presetn = 1'b0;
-        hold_reset(presetn_clk_min, presetn_pclk_min);
-        #(pclk_ns / 10.0);
+        #(reset_length(presetn_pclk_min, presetn_clk_min));
         presetn = 1'b1;
       end
     join
@@ -897,15 +1055,22 @@ module scd_tb;
     check_counters("framing");
   endtask
 
-  // read after a reset in the first pclk cycle: pslverr or a normal read, as the interface allows
-  task automatic read_ctrl_after_core_reset(bit [1:0] written);
-    bit [31:0] value;
-    bit error;
+  // Run an access whose first access-phase edge is the given pclk edge after the pending rise of
+  // rst_n, as scheduled in core_release_at.
+  task automatic apb_access_after_rise(int edge_number, input bit write, input bit [11:0] address,
+                                       input bit [31:0] data, output bit [31:0] read_data, output bit error);
     int waits;
-    apb_access(1'b0, ADDR_CTRL, 0, 4'b0000, value, error, waits);
-    $display("bench: CTRL read in the first pclk cycle after rst_n: pslverr %b data %h", error, value);
-    if (!error && value != 32'(written)) begin
-      fail($sformatf("CTRL reads %h after the core reset, written %0d", value, written));
+    #(pclk_ns / 40.0);
+    while (last_pclk_edge + real'(3 - edge_number) * pclk_ns <= core_release_at) begin
+      @(posedge pclk);
+      #(pclk_ns / 40.0);
+    end
+    apb_access(write, address, data, write ? 4'b1111 : 4'b0000, read_data, error, waits);
+    $display("bench: %s of %h decided at pclk edge %0d after rst_n rose: pslverr %b data %h, %0d wait states",
+             write ? "write" : "read", address, last_decision_edge, error, read_data, waits);
+    if (last_decision_edge != edge_number) begin
+      fail($sformatf("access meant for pclk edge %0d after rst_n rose was decided at edge %0d", edge_number,
+                     last_decision_edge));
     end
   endtask
 
@@ -926,7 +1091,7 @@ module scd_tb;
     // R1, R5: reset in mid-block, the sender leaves reset with rst_n
     $display("bench: core reset in block %0d at cycle %0d", sending_block, cycle);
     fork
-      core_reset(rst_n_clk_min, 30, 0);
+      core_reset(30, rst_n_clk_min, 0);
       begin
         wait_pclk(3);
         apb_access(1'b0, ADDR_CTRL, 0, 4'b0000, value, error, waits);
@@ -937,6 +1102,10 @@ module scd_tb;
         if (!error) begin
           fail("CMD write during the core reset ends without pslverr");
         end
+        apb_access(1'b0, ADDR_CMD, 0, 4'b0000, value, error, waits);
+        if (!error) begin
+          fail("CMD read during the core reset ends without pslverr");
+        end
         apb_access(1'b0, ADDR_COUNTERS, 0, 4'b0000, value, error, waits);
         if (!error) begin
           fail("counter read during the core reset ends without pslverr");
@@ -944,15 +1113,28 @@ module scd_tb;
         expect_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS during the core reset");
         expect_read(ADDR_ID, 32'h5343_4401, '1, "ID during the core reset");
         if (!rst_n) begin
-          @(posedge rst_n);
+          // access at edge 1 fails, STATUS at edge 5 shows the core out of reset
+          apb_access_after_rise(1, 1'b0, ADDR_CTRL, 0, value, error);
+          if (!error) begin
+            fail("CTRL read at pclk edge 1 after rst_n rose ends without pslverr");
+          end
+          apb_access_after_rise(3, 1'b0, ADDR_STATUS, 0, value, error);
+          apb_access_after_rise(5, 1'b0, ADDR_STATUS, 0, value, error);
+          if (value[0]) begin
+            fail("STATUS core_reset still reads 1 at pclk edge 5 after rst_n rose");
+          end
+          apb_access_after_rise(7, 1'b0, ADDR_CTRL, 0, value, error);
+          if (error || value != 0) begin
+            fail($sformatf("CTRL read at pclk edge 7 after rst_n alone: pslverr %b data %h, expected 0", error,
+                           value));
+          end
         end else begin
           fail("core reset ended before the accesses during it");
         end
-        read_ctrl_after_core_reset(MODE_MIXED);
       end
     join
     wait_core_ready();
-    expect_read(ADDR_CTRL, 32'(MODE_MIXED), '1, "CTRL kept on the APB side");
+    expect_read(ADDR_CTRL, 32'(MODE_STRONG), '1, "CTRL after rst_n alone");
 
     // the rest of the cut block is dropped, the next blocks take the reset mode
     for (int n = 0; n < 5; n++) begin
@@ -961,16 +1143,28 @@ module scd_tb;
     wait_sent();
     wait_clk(300);
 
-    // reset in a gap with the sender holding its credits, sender leaves reset 16 cycles late
+    // reset of minimum length in a gap with the sender holding its credits, sender leaves reset 16 cycles late
     $display("bench: core reset in a gap at cycle %0d", cycle);
+    set_mode(MODE_WEAK);
     fork
-      core_reset(rst_n_clk_min, rst_n_pclk_min, 16);
+      core_reset(rst_n_pclk_min, rst_n_clk_min, 16);
       begin
-        @(posedge rst_n);
-        read_ctrl_after_core_reset(MODE_MIXED);
+        wait (!rst_n);
+        // write at edge 2 fails and changes nothing, edge 6 is served
+        apb_access_after_rise(2, 1'b1, ADDR_CTRL, 32'(MODE_MIXED), value, error);
+        if (!error) begin
+          fail("CTRL write at pclk edge 2 after rst_n rose ends without pslverr");
+        end
+        apb_access_after_rise(4, 1'b0, ADDR_STATUS, 0, value, error);
+        apb_access_after_rise(6, 1'b0, ADDR_CTRL, 0, value, error);
+        if (error || value != 0) begin
+          fail($sformatf("CTRL read at pclk edge 6 after rst_n alone: pslverr %b data %h, expected 0", error,
+                         value));
+        end
       end
     join
     wait_core_ready();
+    expect_read(ADDR_CTRL, 32'(MODE_STRONG), '1, "CTRL after a minimum rst_n alone");
     set_mode(MODE_WEAK);
     for (int n = 0; n < 7; n++) begin
       queue_block(MODE_WEAK);
@@ -995,8 +1189,7 @@ module scd_tb;
     @(posedge pclk);
     #(pclk_ns / 10.0);
     presetn = 1'b0;
-    hold_reset(presetn_clk_min, presetn_pclk_min);
-    #(pclk_ns / 10.0);
+    #(reset_length(presetn_pclk_min, presetn_clk_min));
     presetn = 1'b1;
 
     // access set up in the first pclk cycle after presetn rises
@@ -1005,7 +1198,11 @@ module scd_tb;
     if (error || value != 32'h5343_4401) begin
       fail($sformatf("ID read after presetn: pslverr %b data %h", error, value));
     end
-    expect_read(ADDR_CTRL, 0, '1, "CTRL after presetn");
+
+    // CTRL reads the core's mode, and its handshake closes after the read
+    expect_read(ADDR_CTRL, 32'(MODE_WEAK), '1, "CTRL after presetn alone");
+    expect_read(ADDR_STATUS, 32'h1C, 32'h3F, "STATUS right after the CTRL read");
+    wait_handshake();
     expect_read(ADDR_STATUS, 32'h14, 32'h3F, "STATUS after presetn");
     flush_window();
     check_counters("after the APB reset");
@@ -1014,6 +1211,8 @@ module scd_tb;
   // both resets at minimum length over every cycle of a configuration transfer
   task automatic run_resets();
     bit [31:0] value;
+    bit error;
+    int waits;
     longint start;
     int transfer;
     bit [1:0] mode;
@@ -1027,9 +1226,17 @@ module scd_tb;
 
     for (int offset = 0; offset < transfer + 20; offset += reset_step) begin
       mode = 2'(1 + offset % 2);
-      apb_write(ADDR_CTRL, 32'(mode));
-      wait_clk(offset);
-      reset_both(offset % 3);
+      wait_handshake();
+      $display("bench: CTRL write of mode %0d, both resets %0d cycles later in order %0d", mode, offset, offset % 3);
+
+      // the write is still in its handshake or closing when the resets start
+      fork
+        apb_access(1'b1, ADDR_CTRL, 32'(mode), 4'b1111, value, error, waits);
+        begin
+          wait_clk(offset);
+          reset_both(offset % 3);
+        end
+      join
       wait_pclk(1);
       wait_core_ready();
       apb_read(ADDR_STATUS, value);
@@ -1051,21 +1258,40 @@ module scd_tb;
     check_counters("after the reset loop");
   endtask
 
+  // check one access to a core register for its wait states
+  task automatic expect_waits(bit write, bit [11:0] address, bit [31:0] data, int expected, string what);
+    bit [31:0] value;
+    bit error;
+    int waits;
+    apb_access(write, address, data, write ? 4'b1111 : 4'b0000, value, error, waits);
+    $display("bench: %s, %0d wait states", what, waits);
+    if (error || waits != expected) begin
+      fail($sformatf("%s: pslverr %b, %0d wait states, expected %0d", what, error, waits, expected));
+    end
+  endtask
+
   // every register, strobes, wait states and errors
   task automatic run_registers();
     bit [31:0] value;
     bit error;
     int waits;
+    bit [31:0] first [COUNTERS];
+    longint words_before;
+    longint words_after;
+    longint expected [COUNTERS];
     bit [11:0] unmapped [] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
-    bit [11:0] core_read [] = '{ADDR_CTRL, ADDR_CMD, 12'h020, 12'h038};
-    bit [11:0] read_only [] = '{ADDR_ID, ADDR_CAP, ADDR_STATUS, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
-                                12'h034, 12'h038};
+    bit [11:0] core_register [] = '{ADDR_CTRL, ADDR_CMD, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034,
+                                    12'h038};
+    bit [11:0] apb_register [] = '{ADDR_ID, ADDR_CAP, ADDR_STATUS};
 
     // reset values
     expect_read(ADDR_ID, 32'h5343_4401, '1, "ID");
     expect_read(ADDR_CAP, 32'h000C_0650 | 32'(slices), '1, "CAP");
     expect_read(ADDR_CTRL, 0, '1, "CTRL reset value");
+    wait_handshake();
     expect_read(ADDR_CMD, 0, '1, "CMD");
+    wait_handshake();
+    wait_pclk(20);
     expect_read(ADDR_STATUS, 0, '1, "STATUS at idle");
     apb_write(ADDR_CMD, 32'h2);
     wait_handshake();
@@ -1073,28 +1299,30 @@ module scd_tb;
       expect_read(ADDR_COUNTERS + 12'(4 * k), 0, '1, $sformatf("%s after reset", COUNTER_NAME[k]));
     end
 
-    // a write with no handshake in flight completes at once, and reads start no handshake
+    // every core access runs its handshake, which is busy in its closing
+    // A read of CMD carries nothing to the core and is answered at once.
     wait_pclk(20);
-    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'b1111, value, error, waits);
-    $display("bench: CTRL write after 20 idle pclk cycles, %0d wait states", waits);
-    if (error || waits != 0) begin
-      fail($sformatf("CTRL write with no handshake in flight: pslverr %b, %0d wait states", error, waits));
-    end
-    wait_handshake();
-    wait_pclk(20);
-    apb_access(1'b1, ADDR_CMD, 32'h0, 4'b1111, value, error, waits);
-    $display("bench: CMD write after 20 idle pclk cycles, %0d wait states", waits);
-    if (error || waits != 0) begin
-      fail($sformatf("CMD write with no handshake in flight: pslverr %b, %0d wait states", error, waits));
-    end
-    wait_handshake();
-    wait_pclk(20);
-    foreach (core_read[k]) begin
-      apb_access(1'b0, core_read[k], 0, 4'b0000, value, error, waits);
-      $display("bench: read of %h, %0d wait states", core_read[k], waits);
-      expect_read(ADDR_STATUS, 0, 32'h8, $sformatf("STATUS handshake_busy after a read of %h", core_read[k]));
+    expect_waits(1'b0, ADDR_CMD, 0, 0, "read of CMD after 20 idle pclk cycles");
+    expect_read(ADDR_STATUS, 32'h0, 32'h8, "STATUS handshake_busy after a read of CMD");
+    foreach (core_register[k]) begin
+      if (core_register[k] == ADDR_CMD) begin
+        continue;
+      end
       wait_pclk(20);
+      expect_waits(1'b0, core_register[k], 0, 3, $sformatf("read of %h after 20 idle pclk cycles",
+                                                            core_register[k]));
+      expect_read(ADDR_STATUS, 32'h8, 32'h8, $sformatf("STATUS handshake_busy after a read of %h",
+                                                       core_register[k]));
+      wait_handshake();
     end
+    wait_pclk(20);
+    expect_waits(1'b1, ADDR_CTRL, 32'h0, 3, "CTRL write after 20 idle pclk cycles");
+    expect_read(ADDR_STATUS, 32'h8, 32'h8, "STATUS handshake_busy after a CTRL write");
+    wait_handshake();
+    wait_pclk(20);
+    expect_waits(1'b1, ADDR_CMD, 32'h0, 3, "CMD write after 20 idle pclk cycles");
+    expect_read(ADDR_STATUS, 32'h8, 32'h8, "STATUS handshake_busy after a CMD write");
+    wait_handshake();
 
     // byte strobes
     apb_access(1'b1, ADDR_CTRL, 32'h2, 4'b0000, value, error, waits);
@@ -1105,35 +1333,30 @@ module scd_tb;
     expect_read(ADDR_CTRL, 0, '1, "CTRL after a write of the upper bytes");
     wait_pclk(20);
     apb_access(1'b1, ADDR_CTRL, 32'hFFFF_FF01, 4'b0001, value, error, waits);
-    $display("bench: CTRL write with %0d wait states", waits);
-    if (error || waits != 0) begin
-      fail($sformatf("CTRL write: pslverr %b, %0d wait states", error, waits));
+    if (error) begin
+      fail("CTRL write of the low byte ends with pslverr");
     end
-    wait_handshake();
     expect_read(ADDR_CTRL, 1, '1, "CTRL after a low-byte write");
 
     // mode 3 is rejected
+    wait_handshake();
     apb_access(1'b1, ADDR_CTRL, 32'h3, 4'b1111, value, error, waits);
     if (!error) begin
       fail("CTRL mode 3 accepted without pslverr");
     end
+    wait_handshake();
     expect_read(ADDR_CTRL, 1, '1, "CTRL after mode 3");
 
-    // a second write during the handshake waits for it
-    apb_write(ADDR_CTRL, 32'h2);
-    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'b1111, value, error, waits);
-    $display("bench: back-to-back CTRL write held for %0d wait states", waits);
-    if (error || waits == 0) begin
-      fail($sformatf("CTRL write during a handshake: pslverr %b, %0d wait states", error, waits));
-    end
-    apb_write(ADDR_CMD, 32'h2);
-    apb_access(1'b0, ADDR_COUNTERS, 0, 4'b0000, value, error, waits);
-    $display("bench: counter read during a snapshot held for %0d wait states", waits);
-    if (error || waits == 0) begin
-      fail($sformatf("counter read during a handshake: pslverr %b, %0d wait states", error, waits));
-    end
+    // an access right after a handshake waits for its closing
     wait_handshake();
-    expect_read(ADDR_CTRL, 0, '1, "CTRL after the held write");
+    wait_pclk(20);
+    apb_write(ADDR_CTRL, 32'h2);
+    expect_waits(1'b1, ADDR_CTRL, 32'h0, 4, "back-to-back CTRL write");
+    expect_waits(1'b1, ADDR_CMD, 32'h2, 4, "CMD write right after a CTRL write");
+    expect_waits(1'b0, ADDR_COUNTERS, 0, 4, "counter read right after a snapshot");
+    expect_waits(1'b0, ADDR_CTRL, 0, 4, "CTRL read right after a counter read");
+    wait_handshake();
+    expect_read(ADDR_CTRL, 0, '1, "CTRL after the back-to-back writes");
 
     // unmapped addresses and read-only registers
     foreach (unmapped[k]) begin
@@ -1146,15 +1369,26 @@ module scd_tb;
         fail($sformatf("write to unmapped %h without pslverr", unmapped[k]));
       end
     end
-    foreach (read_only[k]) begin
-      apb_write(read_only[k], 32'hFFFF_FFFF);
-      wait_pclk(2);
+    wait_handshake();
+    foreach (apb_register[k]) begin
+      wait_pclk(10);
+      apb_write(apb_register[k], 32'hFFFF_FFFF);
       expect_read(ADDR_STATUS, 0, 32'h8, $sformatf("STATUS handshake_busy after a write to read-only %h",
-                                                   read_only[k]));
+                                                   apb_register[k]));
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      wait_pclk(10);
+      expect_waits(1'b1, ADDR_COUNTERS + 12'(4 * k), 32'hFFFF_FFFF, 0,
+                   $sformatf("write to read-only %s", COUNTER_NAME[k]));
+      expect_read(ADDR_STATUS, 32'h0, 32'h8, $sformatf("STATUS handshake_busy after a write to %s",
+                                                       COUNTER_NAME[k]));
+      wait_handshake();
     end
     expect_read(ADDR_ID, 32'h5343_4401, '1, "ID after a write");
     expect_read(ADDR_CAP, 32'h000C_0650 | 32'(slices), '1, "CAP after a write");
     expect_read(ADDR_COUNTERS, 0, '1, "BLOCKS_IN after a write");
+    wait_handshake();
+    wait_pclk(20);
     expect_read(ADDR_STATUS, 0, 32'hFFFF_FFFB, "STATUS after a write");
 
     // counters with traffic, then snapshot and clear together
@@ -1172,6 +1406,46 @@ module scd_tb;
     blocks_in = 0;
     words_seen = 0;
     check_counters("after the clear");
+
+    // Snapshot and clear while words leave every cycle. The snapshot holds the counts before its
+    // own cycle and the cleared counters keep the events of that cycle, so the two parts add up.
+    for (int n = 0; n < 6; n++) begin
+      queue_block(MODE_STRONG);
+    end
+    while (words_seen < 200) begin
+      @(posedge clk);
+    end
+    words_before = words_seen;
+    apb_write(ADDR_CMD, 32'h6);
+    words_after = words_seen;
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), first[k]);
+    end
+    $display("bench: snapshot with a clear during traffic, WORDS_OUT %0d, %0d to %0d words at the pins", first[2],
+             words_before, words_after);
+    if (longint'(first[2]) < words_before || longint'(first[2]) > words_after) begin
+      fail($sformatf("WORDS_OUT snapshot %0d outside the %0d to %0d words seen during the CMD write", first[2],
+                     words_before, words_after));
+    end
+    flush_window();
+    apb_write(ADDR_CMD, 32'h2);
+    wait_handshake();
+    expected[0] = blocks_in;
+    expected[1] = decoder.released;
+    expected[2] = words_seen;
+    expected[3] = decoder.flips;
+    expected[4] = decoder.fails;
+    expected[5] = framing_errors;
+    expected[6] = 0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_read(ADDR_COUNTERS + 12'(4 * k), value);
+      $display("bench: %s %0d before the clear and %0d after it (expected %0d in all)", COUNTER_NAME[k],
+               first[k], value, expected[k]);
+      if (longint'(first[k]) + longint'(value) != expected[k]) begin
+        fail($sformatf("counter %s: %0d before the clear and %0d after it, expected %0d in all", COUNTER_NAME[k],
+                       first[k], value, expected[k]));
+      end
+    end
     expect_read(ADDR_CMD, 0, '1, "CMD after writes");
   endtask
 
@@ -1180,10 +1454,10 @@ module scd_tb;
     int wrong;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("rst_n_clk=%d", rst_n_clk_min));
     void'($value$plusargs("rst_n_pclk=%d", rst_n_pclk_min));
-    void'($value$plusargs("presetn_clk=%d", presetn_clk_min));
+    void'($value$plusargs("rst_n_clk=%d", rst_n_clk_min));
     void'($value$plusargs("presetn_pclk=%d", presetn_pclk_min));
+    void'($value$plusargs("presetn_clk=%d", presetn_clk_min));
     void'($value$plusargs("reset_step=%d", reset_step));
     void'($value$plusargs("restart=%d", restart_encoder));
     void'($value$plusargs("latency_bound=%d", latency_limit));
