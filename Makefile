@@ -13,13 +13,14 @@ include flow/pd.mk
 # unit benches of the blocks
 unit:
 	tb/unit/run_slice.sh
+	tb/unit/run_tables.sh
 	tb/unit/run_core.sh
 	tb/unit/run_data.sh
 	tb/unit/run_apb.sh
 
 # top-level bench, coverage and mutants through the sign-off command
 bench:
-	signoff run signoff/scd.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps of the placed design
 early: place

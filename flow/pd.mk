@@ -6,6 +6,9 @@ PD_WORK ?= build/pd
 PD_THREADS ?= 8
 PD_KIT := $(FLOW_HOME)/platforms/asap7
 PD_MACROS := fakeram7_256x256 fakeregfile_64x64
+PD_CELL_LEFS := $(wildcard $(PD_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+TECH_LEF_FILE := $(PD_KIT)/lef/asap7_tech_1x_201209.lef
+PYTHON_EXE ?= python3
 
 # Stage inputs
 export PD_TECH ?= build/tech
@@ -14,6 +17,16 @@ export PD_SDC ?= constraints/scd_func.sdc
 export PD_FLOORPLAN_ODB := $(PD_DIR)/2_floorplan.odb
 export PD_PLACE_ODB := $(PD_DIR)/3_place.odb
 export PD_PICTURE := $(PD_WORK)/place.png
+export PD_CTS_ODB := $(PD_DIR)/4_cts.odb
+export PD_GRT_ODB := $(PD_DIR)/5_1_grt.odb
+export PD_ROUTE_ODB := $(PD_DIR)/5_2_route.odb
+export PD_FINAL_ODB := $(PD_DIR)/final.odb
+export PD_FINAL_DEF := $(PD_DIR)/final.def
+export PD_FINAL_NETLIST := $(PD_DIR)/final.v
+export PD_FINAL_SPEF := $(PD_DIR)/final.spef
+export PD_FINAL_SDC := $(PD_DIR)/final.sdc
+export PD_FINAL_GDS := $(PD_DIR)/final.gds
+export PD_FINAL_PICTURE := $(PD_WORK)/final.png
 
 # Floorplan settings
 export PD_UTILIZATION := 0.53
@@ -23,28 +36,58 @@ export PD_ASPECT := 2.0
 export PD_PLACE_DENSITY := 0.60
 export PD_SCAN_CHAINS := 8
 
+# Clock tree settings
+export PD_CTS_CLUSTER_SIZE := 20
+export PD_CTS_CLUSTER_DIAMETER := 40
+export PD_HOLD_MARGIN := 10
+
+# Routing settings
+export PD_GRT_ADJUST_M2 := 0.40
+export PD_GRT_ADJUST := 0.25
+export PD_DRT_END_ITER := 64
+
 # Routing layers, signals on M1 to M7 only
 export PD_SIGNAL_LAYERS := M2-M7
 export PD_CLOCK_LAYERS := M4-M7
 
-PD_SETTINGS := PD_UTILIZATION=$(PD_UTILIZATION) PD_ASPECT=$(PD_ASPECT) PD_PLACE_DENSITY=$(PD_PLACE_DENSITY) \
-	PD_SCAN_CHAINS=$(PD_SCAN_CHAINS) PD_SIGNAL_LAYERS=$(PD_SIGNAL_LAYERS) PD_CLOCK_LAYERS=$(PD_CLOCK_LAYERS) \
-	PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_TECH=$(PD_TECH)
+PD_FLOORPLAN_SETTINGS := PD_UTILIZATION=$(PD_UTILIZATION) PD_ASPECT=$(PD_ASPECT) PD_NETLIST=$(PD_NETLIST) PD_TECH=$(PD_TECH)
+PD_PLACE_SETTINGS := PD_PLACE_DENSITY=$(PD_PLACE_DENSITY) PD_SCAN_CHAINS=$(PD_SCAN_CHAINS) \
+	PD_SIGNAL_LAYERS=$(PD_SIGNAL_LAYERS) PD_CLOCK_LAYERS=$(PD_CLOCK_LAYERS) PD_SDC=$(PD_SDC)
+PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIAMETER=$(PD_CTS_CLUSTER_DIAMETER) \
+	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
+PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
+PD_ROUTE_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	$(PD_NETLIST) $(PD_TECH)/tech.tcl $(PD_TECH)/tracks.tcl $(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef)
-PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl \
+PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/constraints.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl \
 	$(PD_SDC) $(wildcard constraints/scd_common.sdc) $(foreach macro,$(PD_MACROS),$(PD_KIT)/lib/NLDM/$(macro).lib)
+PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl $(PD_SDC) $(wildcard constraints/scd_common.sdc)
+PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
+PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
+PD_ROUTE_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
+PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
+PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard $(PD_KIT)/gds/*.gds)
 
-.PHONY: floorplan place FORCE
+.PHONY: floorplan place cts grt route finish gds FORCE
 
 floorplan: $(PD_FLOORPLAN_ODB)
 
 place: $(PD_PLACE_ODB)
 
+cts: $(PD_CTS_ODB)
+
+grt: $(PD_GRT_ODB)
+
+route: $(PD_ROUTE_ODB)
+
+finish: $(PD_FINAL_ODB)
+
+gds: $(PD_FINAL_GDS)
+
 # Rewrite a stamp only when the content of the inputs or the settings change
 define pd_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) && echo "$(PD_SETTINGS)" && openroad -version; } > $@.new
+	@{ sha256sum $(1) && echo "$(2)" && openroad -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
@@ -59,13 +102,55 @@ define pd_stage
 endef
 
 $(PD_WORK)/floorplan.sha256: FORCE $(PD_NETLIST) $(PD_TECH)/tech.json
-	$(call pd_stamp,$(PD_FLOORPLAN_INPUTS))
+	$(call pd_stamp,$(PD_FLOORPLAN_INPUTS),$(PD_FLOORPLAN_SETTINGS))
 
 $(PD_FLOORPLAN_ODB): $(PD_WORK)/floorplan.sha256
 	$(call pd_stage,floorplan)
 
 $(PD_WORK)/place.sha256: FORCE $(PD_FLOORPLAN_ODB)
-	$(call pd_stamp,$(PD_PLACE_INPUTS))
+	$(call pd_stamp,$(PD_PLACE_INPUTS),$(PD_PLACE_SETTINGS))
 
 $(PD_PLACE_ODB): $(PD_WORK)/place.sha256
 	$(call pd_stage,place)
+
+$(PD_WORK)/cts.sha256: FORCE $(PD_PLACE_ODB)
+	$(call pd_stamp,$(PD_CTS_INPUTS),$(PD_CTS_SETTINGS))
+
+$(PD_CTS_ODB): $(PD_WORK)/cts.sha256
+	$(call pd_stage,cts)
+
+$(PD_WORK)/grt.sha256: FORCE $(PD_CTS_ODB)
+	$(call pd_stamp,$(PD_GRT_INPUTS),$(PD_GRT_SETTINGS))
+
+$(PD_GRT_ODB): $(PD_WORK)/grt.sha256
+	$(call pd_stage,grt)
+
+$(PD_WORK)/route.sha256: FORCE $(PD_GRT_ODB)
+	$(call pd_stamp,$(PD_ROUTE_INPUTS),$(PD_ROUTE_SETTINGS))
+
+$(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
+	$(call pd_stage,route)
+
+$(PD_WORK)/finish.sha256: FORCE $(PD_ROUTE_ODB)
+	$(call pd_stamp,$(PD_FINISH_INPUTS),)
+
+$(PD_FINAL_ODB): $(PD_WORK)/finish.sha256
+	$(call pd_stage,finish)
+
+# Stream out, with the memories' layouts left as their abstracts
+# The kit ships no layout for fakeregfile_64x64, so the merge may leave the memory cells empty.
+$(PD_WORK)/gds.sha256: FORCE $(PD_FINAL_ODB)
+	$(call pd_stamp,$(PD_GDS_INPUTS),)
+
+$(PD_FINAL_GDS): $(PD_WORK)/gds.sha256
+	@mkdir -p $(PD_WORK)/gds
+	cp $(TECH_LEF_FILE) $(PD_WORK)/gds/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PD_KIT)/KLayout/asap7.lyt \
+		--output $(PD_WORK)/gds/klayout.lyt --lef-files $(PD_WORK)/gds/tech.lef $(PD_CELL_LEFS) \
+		$(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef) --reference-dir $(abspath $(PD_DIR))
+	GDS_ALLOW_EMPTY="fake.*" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=scd -rd in_def=$(abspath $(PD_FINAL_DEF)) \
+		-rd in_files="$(wildcard $(PD_KIT)/gds/*.gds)" -rd seal_file="" -rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(PD_WORK)/gds/klayout.lyt) -rd layer_map="" -rd config_file="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PD_WORK)/gds.log 2>&1 || { tail -30 $(PD_WORK)/gds.log; exit 1; }
+	@grep -i "error" $(PD_WORK)/gds.log && exit 1 || true
+	@ls -l $@

@@ -16,7 +16,7 @@ set macro_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach macro {fakeram7_256x256 fakeregfile_64x64} {
   read_liberty $macro_lib_dir/$macro.lib
 }
-read_sdc $::env(PD_SDC)
+source $flow_dir/constraints.tcl
 source $::env(PD_TECH)/rc.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
@@ -38,6 +38,14 @@ tapcell \
   -halo_width_y 2.0
 global_connect
 
+# Give every tie load a tie cell of its own
+# Synthesis leaves one tie cell a value for the whole block.
+foreach vt {LVT RVT SLVT} {
+  foreach tie [list $::tech::tie_high($vt) $::tech::tie_low($vt)] {
+    repair_tie_fanout -separation 0 [lindex $tie 0]/[lindex $tie 1]
+  }
+}
+
 # Place globally, then stitch the chains by the flops' locations
 # Timing-driven mode is left off, because its rebuffering took over half an hour
 # an iteration at this size. Timing is repaired after legalization instead.
@@ -45,12 +53,24 @@ global_placement -density $::env(PD_PLACE_DENSITY) -pad_left 1 -pad_right 1
 scan_stitch_chains $block $::env(PD_SCAN_CHAINS)
 
 # Read the constraints again, now that the scan ports drive and read the chains
-read_sdc $::env(PD_SDC)
+source $flow_dir/constraints.tcl
 
 # Soften the channel blockages, which only steer global placement.
 # The legalizer takes a partial blockage as a hard one and would evict the port logic.
 foreach blockage [$block getBlockages] {
   $blockage setSoft
+}
+
+# Buffer the static inputs at their pins
+# Repair leaves nets driven by a port alone, and scan_en alone reaches every scan flop,
+# so each of these ports gets a buffer at its pin for repair to build a tree from.
+foreach port_name {scan_en test_mode rst_n presetn} {
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set x [expr {[$box xCenter] / 1000.0}]
+  set y [expr {[$box yCenter] / 1000.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x [expr {$y + 3.0}]] -buffer_name ${port_name}_input_buffer -net_name ${port_name}_buffered
 }
 
 # Repair slew, load and long wires, then legalize

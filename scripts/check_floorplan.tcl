@@ -192,6 +192,30 @@ if {[catch {
     }
   }
 
+  # Hold the SLVT share of the logic cells to the cap
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr logic_cells
+    if {[string match "*_ASAP7_75t_SL" $name]} {
+      incr slvt_cells
+    }
+  }
+  if {$logic_cells == 0} {
+    fail "the database holds no logic cells"
+  } else {
+    set slvt_share [expr {double($slvt_cells) / $logic_cells}]
+    note [format "SLVT %d of %d logic cells, %.1f%% (cap %.0f%%)" $slvt_cells $logic_cells \
+      [expr {100 * $slvt_share}] [expr {100 * $::tech::slvt_cap}]]
+    if {$slvt_share > $::tech::slvt_cap} {
+      fail [format "SLVT share %.1f%% is over the cap of %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $::tech::slvt_cap}]]
+    }
+  }
+
   # Collect macros in index order
   set macros {}
   foreach {master_name expected} {fakeram7_256x256 6 fakeregfile_64x64 12} {

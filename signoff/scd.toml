@@ -4,9 +4,13 @@ include = "signoff/scd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout database to judge; an earlier stage can be named while working (-D layout=3_place).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/scd/1_synth.v"
-odb = "build/scd/final.odb"
+odb = "build/scd/$layout.odb"
 gds = "build/scd/final.gds"
 
 [[mode]]
@@ -62,3 +66,40 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.cfg_req", "cfg_sync.cfg_ack", "cfg_sync.status_in_reset", "cfg_sync.status_flush_busy", "cfg_sync.status_in_sync", "cfg_sync.status_mode"]
+reason = "the configuration request and acknowledge and the core status bits each pass a two-flop synchronizer; the two mode bits change only at a block start, and the APB side takes them only when two samples agree"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.cfg_wdata", "apb.cfg_address", "apb.cfg_write"]
+reason = "the APB side holds the request's address, write flag and data from before it raises cfg_req until the acknowledge returns, and the core side samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_sync.cfg_rdata"]
+reason = "the core side loads the read data before it raises cfg_ack and holds it until the next request, and the APB side takes it into prdata only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously into its reset synchronizer and leaves it synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously into its reset synchronizer and leaves it synchronously"
+
+# coverage
+[[coverage.exclude]]
+module = "scd_gf_cubic_roots"
+reason = "generated table of 512 entries that random error patterns reach only in part; tb/unit/run_tables.sh checks every entry against a search over the whole field"
+
+[[coverage.exclude]]
+module = "scd_gf_power254"
+reason = "generated table of 512 entries that random error patterns reach only in part; tb/unit/run_tables.sh checks every entry against repeated multiplication"

@@ -1,0 +1,57 @@
+# Global routing
+
+set flow_dir [file dirname [info script]]
+source $::env(PD_TECH)/tech.tcl
+read_db $::env(PD_CTS_ODB)
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+source $::env(PD_TECH)/rc.tcl
+set_dont_use $::tech::dont_use
+set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
+
+# Reserve capacity where the detailed router needs room
+# M2 carries most pin access beside the M1 rails, so it keeps the largest reserve.
+set_global_routing_layer_adjustment M2 $::env(PD_GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3-M7 $::env(PD_GRT_ADJUST)
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(PD_WORK)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+report_tns -digits 1
+
+# Repair slew and load on the routed wires, then timing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin $::env(PD_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_timing.rpt
+
+# Repair antennas on the guides
+repair_antennas -iterations 3
+check_placement -verbose
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(PD_GRT_ODB)
+puts "grt: wrote $::env(PD_GRT_ODB)"

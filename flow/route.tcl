@@ -1,0 +1,40 @@
+# Detailed routing
+
+set flow_dir [file dirname [info script]]
+source $::env(PD_TECH)/tech.tcl
+read_db $::env(PD_GRT_ODB)
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+source $::env(PD_TECH)/rc.tcl
+set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
+if {![grt::have_routes]} {
+  error "route: the database has no global routes"
+}
+
+# Route
+set route_args [list \
+  -bottom_routing_layer [lindex [split $::env(PD_SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(PD_SIGNAL_LAYERS) -] 1] \
+  -output_drc $::env(PD_WORK)/route_drc.rpt \
+  -droute_end_iter $::env(PD_DRT_END_ITER) \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas that the routed wires break, and route again
+for {set round 1} {$round <= 2} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(PD_WORK)/route_antennas.rpt
+
+# Fill the rows
+filler_placement [concat $::tech::fill_cells(LVT)]
+global_connect
+check_placement -verbose
+
+write_db $::env(PD_ROUTE_ODB)
+puts "route: wrote $::env(PD_ROUTE_ODB)"
