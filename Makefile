@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test unit bench early check-floorplan ci signoff clean
+.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop correlate ci signoff clean
 
 all: place
 
@@ -18,6 +18,10 @@ unit:
 	tb/unit/run_data.sh
 	tb/unit/run_apb.sh
 
+# every entry of the GF tables, which coverage leaves out
+tables:
+	tb/unit/run_tables.sh
+
 # top-level bench, coverage and mutants through the sign-off command
 bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -30,8 +34,36 @@ early: place
 check-floorplan: place
 	openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
+# floorplan, scan and SLVT targets of the final layout
+check-layout: finish
+	CHECK_ODB=build/scd/final.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# shift through every chain of the final netlist
+scan-shift: finish
+	python3 scripts/scan_shift_sim.py build/scd/final.v
+
+# no control output unknown after reset, in four-state simulation
+xprop:
+	scripts/xprop_sim.sh
+
+# RC and stage-margin correlations against the extracted layout
+correlate: finish
+	openroad -no_splash -no_init -threads 4 -exit scripts/correlate_rc.tcl
+	openroad -no_splash -no_init -threads 4 -exit scripts/correlate_stages.tcl
+
+# Full sign-off from the committed files to GDS
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: gds
+	@status=0; \
+	signoff run signoff/scd.toml --out build/signoff/scd || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory correlate || status=1; \
+	exit $$status
+
 # what CI runs
-test: bench place early check-floorplan
+test: bench tables xprop place early check-floorplan
 
 ci: test
 

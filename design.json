@@ -72,7 +72,7 @@
       "+test=weak +seed=2",
       "+test=mixed +seed=3",
       "+test=modes +seed=4",
-      "+test=high_ber +seed=5",
+      "+test=high_ber +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=gaps +seed=6",
       "+test=gaps +seed=7 +restart=1",
       "+test=framing +seed=8",

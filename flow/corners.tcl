@@ -12,3 +12,14 @@ foreach {corner kit_corner} {slow WC fast BC} {
     read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
   }
 }
+
+# Report the worst setup and hold slack at each corner
+proc report_corner_slack {} {
+  foreach corner {slow fast} {
+    foreach {delay kind} {max setup min hold} {
+      if {[catch {report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1} message]} {
+        puts "report: $kind slack at $corner not reported: $message"
+      }
+    }
+  }
+}

@@ -29,6 +29,8 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] memory clock pins taken off 
 
 # Build the register tree
 # SLVT buffers keep the insertion delay, and with it the derated part of the clock path, short.
+# Dummy loads are left out, because the tree builder finds no layout for its
+# dummy inverter when several corners are loaded (CTS-0118).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
 clock_tree_synthesis \
@@ -38,7 +40,11 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(PD_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(PD_CTS_CLUSTER_DIAMETER) \
   -balance_levels \
+  -dont_use_dummy_load \
   -repair_clock_nets
+
+# Save the bare tree, so that the steps below can be rerun from it
+write_db $::env(PD_WORK)/cts_tree.odb
 
 # Join each memory clock pin to the nearest leaf buffer of the register tree
 set leaf_buffers {}
@@ -92,7 +98,8 @@ foreach {iterm old_net} $macro_clock_pins {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+    set distance [expr {abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) \
+      + abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
       set best_net $net
@@ -127,13 +134,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_design_area
 report_clock_skew -digits 1
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(PD_CTS_ODB)

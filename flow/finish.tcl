@@ -18,14 +18,11 @@ foreach corner {slow fast} {
 
 # Report the extracted timing
 report_design_area
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack
 report_tns -digits 1
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Write the views

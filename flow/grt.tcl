@@ -19,10 +19,7 @@ set_global_routing_layer_adjustment M3-M7 $::env(PD_GRT_ADJUST)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(PD_WORK)/congestion.rpt -verbose
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack
 report_tns -digits 1
 
 # Repair slew and load on the routed wires, then timing
@@ -44,13 +41,10 @@ check_placement -verbose
 # Report
 estimate_parasitics -global_routing
 report_design_area
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(PD_GRT_ODB)

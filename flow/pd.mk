@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PD_DIR ?= build/scd
-PD_WORK ?= build/pd
+export PD_WORK ?= build/pd
 PD_THREADS ?= 8
 PD_KIT := $(FLOW_HOME)/platforms/asap7
 PD_MACROS := fakeram7_256x256 fakeregfile_64x64

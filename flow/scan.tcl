@@ -257,19 +257,34 @@ proc scan_stitch_chains {block chains} {
     }
 
     # Replace the tie on scan_out with a buffer from the last flop.
+    # Synthesis may have put buffers between the tie and the port. The whole
+    # tie tree goes, so that no dangling driver keeps the port's net name.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
-    set driver [scan_driver $port_net]
-    set tie ""
-    if {$driver ne "" && [string match "*dbITerm" $driver] && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
-      set tie [$driver getInst]
-    }
-    if {$tie ne "" && [llength [$port_net getBTerms]] == 1 && [llength [$port_net getITerms]] == 1} {
-      odb::dbInst_destroy $tie
-    } else {
-      $port disconnect
-      set port_net [odb::dbNet_create $block "scan_out_$chain"]
-      $port connect $port_net
+    set net $port_net
+    while {1} {
+      set driver [scan_driver $net]
+      if {$driver eq "" || ![string match "*dbITerm" $driver]} {
+        error "scan: scan_out\[$chain\] is not driven by a tie tree"
+      }
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^TIE} $master_name]} {
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+        }
+        break
+      }
+      if {![regexp {^BUF} $master_name] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        error "scan: scan_out\[$chain\] is not driven by a tie tree"
+      }
+      set input_net [[scan_input_iterm $inst A] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne $port_net} {
+        odb::dbNet_destroy $net
+      }
+      set net $input_net
     }
     set buffer [odb::dbInst_create $block [scan_lib_cell BUFx2 [$previous getMaster]] "scan_out_buffer_$chain"]
     $buffer setLocation {*}[$previous getLocation]

@@ -81,6 +81,11 @@ module scd_dispatch #(
   logic [7:0][NUM_SLICES-1:0]           trial_take;
   logic [7:0][NUM_SLICES-1:0]           trial_pair;
   logic [7:0][15:0]                     trial_end;
+  logic [NUM_SLICES-1:0]                start_take;
+  logic [NUM_SLICES-1:0]                start_pair;
+  logic [NUM_SLICES-1:0][15:0]          start_rows;
+  logic [15:0]                          slice_rows;
+  logic [15:0]                          lane_rows;
   logic [15:0]                          position_end;
   logic [LANES-1:0]                     pick_valid;
   logic [LANES-1:0][15:0]               pick_row;
@@ -234,13 +239,21 @@ module scd_dispatch #(
     pick_valid = '0;
     pick_row = '0;
     position_end = '0;
+    start_take = '0;
+    start_pair = '0;
+    start_rows = '0;
+    slice_rows = '0;
     for (int start = 0; start < 8; start++) begin
       if (offset[start]) begin
+        start_take = trial_take[start];
+        start_pair = trial_pair[start];
+        start_rows = trial_row[start];
         for (int k = 0; k < NUM_SLICES; k++) begin
-          pick_valid[2*k] = pick_valid[2*k] | trial_take[start][k];
-          pick_valid[2*k+1] = pick_valid[2*k+1] | trial_pair[start][k];
-          pick_row[2*k] = pick_row[2*k] | trial_row[start][k];
-          pick_row[2*k+1] = pick_row[2*k+1] | {trial_row[start][k][14:0], 1'b0};
+          slice_rows = start_rows[k];
+          pick_valid[2*k] = pick_valid[2*k] | start_take[k];
+          pick_valid[2*k+1] = pick_valid[2*k+1] | start_pair[k];
+          pick_row[2*k] = pick_row[2*k] | slice_rows;
+          pick_row[2*k+1] = pick_row[2*k+1] | {slice_rows[14:0], 1'b0};
         end
         position_end = position_end | trial_end[start];
       end
@@ -253,12 +266,14 @@ module scd_dispatch #(
 
   // select the chosen rows
   always_comb begin
+    lane_rows = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       pick_syndrome[lane] = '0;
       pick_tag[lane] = '0;
       pick_nonzero[lane] = 1'b0;
+      lane_rows = pick_row[lane];
       for (int r = 0; r < 16; r++) begin
-        if (pick_row[lane][r]) begin
+        if (lane_rows[r]) begin
           pick_syndrome[lane] = pick_syndrome[lane] | row_syndrome[r];
           pick_tag[lane] = pick_tag[lane] | row_tag[r];
           pick_nonzero[lane] = pick_nonzero[lane] | row_nonzero[r];

@@ -214,7 +214,7 @@ module scd_flipq #(
     // Keep the error position of the head entry in a register as well.
     always_ff @(posedge clk) begin
       if (lane_pop[lane] && (lane_count[lane] > RESULT_COUNT_W'(1))) begin
-        head_position[lane] <= storage[read_after][8:0];
+        head_position[lane] <= 9'(storage[read_after]);
       end else if (lane_pop[lane] || lane_empty[lane]) begin
         head_position[lane] <= push_data[8:0];
       end else if (select_grant[lane]) begin
@@ -329,7 +329,7 @@ module scd_flipq #(
       if (select_grant[lane]) begin
         flip_slot = flip_slot | head_flip_slot[lane];
         update_slot = update_slot | head_update_slot[lane];
-        update_row = update_row | head_position[lane][7:0];
+        update_row = update_row | 8'(head_position[lane]);
         tile = tile | head_tile[lane];
         bit_index = bit_index | head_bit[lane];
         source = source | head_source[lane];
@@ -501,7 +501,7 @@ module scd_flipq #(
           else $error("flipq: result queue of lane %0d overflows", lane);
         assert (!(lane_pop[lane] && lane_empty[lane]))
           else $error("flipq: result queue of lane %0d underflows", lane);
-        assert (lane_empty[lane] || (head_position[lane] == lane_head[lane][9*lane_index[lane]+:9]))
+        assert (lane_empty[lane] || (head_position[lane] == 9'(lane_head[lane] >> (9 * lane_index[lane]))))
           else $error("flipq: head position of lane %0d is stale", lane);
       end
     end

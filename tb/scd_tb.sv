@@ -84,6 +84,7 @@ module scd_tb;
   int presetn_clk_min = 5;
   int reset_step = 1;
   int restart_encoder = 0;
+  int block_count = 16;
 
   // bench state
   int errors = 0;
@@ -130,6 +131,7 @@ module scd_tb;
   longint blocks_in = 0;
   longint framing_errors = 0;
   longint first_beat_cycle [int];
+  bit flush_requested = 1'b0;
 
   // egress state
   real ready_chance = 1.0;
@@ -541,6 +543,10 @@ module scd_tb;
         if (history && gap >= 5 && read_data[3]) begin
           fail($sformatf("STATUS handshake_busy reads 1 %0d pclk cycles after the last core access", gap));
         end
+        if (!flush_requested && read_data[1]) begin
+          fail($sformatf("STATUS flush_busy reads 1 with no flush requested (pclk edge %0d after rst_n rose)",
+                         decision_in_reset ? 0 : decision_rise));
+        end
       end
     end
   endfunction
@@ -752,6 +758,7 @@ module scd_tb;
     bit [31:0] status;
     int polls;
     wait_sent();
+    flush_requested = 1'b1;
     apb_write(ADDR_CMD, 32'h1);
     decoder.flush();
     pair_ok_next = 1'b0;
@@ -766,6 +773,7 @@ module scd_tb;
     if (status[1]) begin
       fail("STATUS flush_busy never falls");
     end
+    flush_requested = 1'b0;
     $display("bench: flush done at cycle %0d", cycle);
   endtask
 
@@ -973,11 +981,12 @@ module scd_tb;
     check_counters("modes");
   endtask
 
-  // high BER, the line throttled without loss
+  // High BER, the line throttled without loss. The run is long because the result queues of the flip
+  // queue fill at random moments, and every row in flight at such a moment must still find room.
   task automatic run_high_ber();
     set_mode(MODE_STRONG);
     credit_waits = 0;
-    for (int n = 0; n < 10; n++) begin
+    for (int n = 0; n < block_count; n++) begin
       queue_block(MODE_STRONG);
     end
     wait_sent();
@@ -986,7 +995,8 @@ module scd_tb;
     check_counters("high BER");
   endtask
 
-  // random egr_ready and ingress gaps, a flush, then a second burst
+  // Random egr_ready and ingress gaps, a flush, then a long weak burst that the egress holds back. In
+  // the second burst the ingress writes each tile right behind the egress read of the same macro.
   task automatic run_gaps();
     set_mode(MODE_MIXED);
     ready_chance = 0.6;
@@ -1005,8 +1015,15 @@ module scd_tb;
       encoder.restart();
     end
     set_mode(MODE_WEAK);
-    for (int n = 0; n < 6; n++) begin
+    ready_chance = 0.65;
+    credit_waits = 0;
+    for (int n = 0; n < block_count; n++) begin
       queue_block(MODE_WEAK);
+    end
+    wait_sent();
+    $display("bench: egress held back, sender waited %0d cycles for credits", credit_waits);
+    if (credit_waits == 0) begin
+      fail("the line was never throttled while egr_ready was high in 65% of cycles");
     end
     flush_window();
     check_counters("second burst");
@@ -1463,8 +1480,10 @@ module scd_tb;
     void'($value$plusargs("latency_bound=%d", latency_limit));
     if (test_name == "high_ber") begin
       bit_error_rate = 5.0e-3;
+      block_count = 24;
     end
     void'($value$plusargs("ber=%f", bit_error_rate));
+    void'($value$plusargs("blocks=%d", block_count));
     $display("bench: test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns, BER %0.4f", test_name, seed, period_ns,
              pclk_ns, bit_error_rate);
 
