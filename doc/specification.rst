@@ -792,13 +792,18 @@ ASAP7 scan flop has an asynchronous reset. Clock gates are ICG cells whose test
 enable is ``test_mode``. The slice pipeline registers load through one clock
 gate per stage.
 
-The core clock tree drives about 10,000 flops and the 18 macros. It is built
-over the flops first, and the macro clock pins are joined to the finished
-register tree afterwards, so that the macros are clocked with the latency of
-the registers around them, which the one-cycle bank path relies on. The clock
-of the port registers is checked for skew in sign-off, because its latency
+The core clock tree drives about 18,000 flops, 48 clock gates and the 18
+macros. It is an H-tree of SLVT buffers (``BUFx4`` to ``BUFx24``) with sinks
+clustered 20 at a time within 40 um, and its wires are estimated on M5, the
+lowest clock layer with straps of its own. It is built over the registers
+first. The macro clock pins are then joined to the nearest leaf buffer whose
+path leads back to ``clk`` through buffers alone, never behind a clock gate,
+so that a macro is clocked with the latency of the registers around it, which
+the one-cycle bank path relies on. The constraints are read again once the
+tree is built, so that the port budgets count from the mean register
+arrival, and setup and hold are then repaired at both corners. The clock of
+the port registers is checked for skew in sign-off, because its latency
 enters both port budgets.
-
 
 Scan
 ====
@@ -806,7 +811,7 @@ Scan
 Every flop except the synchronizers becomes a scan flop (``SDFH``) after
 synthesis. The RTL leaves ``scan_in`` unused and ties ``scan_out`` to zero. The
 flops are stitched into 8 chains by location after global placement, from
-``scan_in[k]`` to ``scan_out[k]``, about 1,250 flops each. A ``DLLx1`` lockup
+``scan_in[k]`` to ``scan_out[k]``, about 2,250 flops each. A ``DLLx1`` lockup
 latch stands wherever a chain passes from one clock to the other. Synchronizer
 and reset-synchronizer flops stay out of the chains. With ``test_mode`` = 1
 each reset synchronizer passes its reset pin straight through, so that the

@@ -10,6 +10,16 @@ source $::env(PD_TECH)/rc.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
 
+# Take the tree's double-spacing rules off its root nets
+# Under congestion the router drops these rules one net at a time, and reruns its
+# whole congestion loop for each of the 123 nets.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Reserve capacity where the detailed router needs room
 # M2 carries most pin access beside the M1 rails, so it keeps the largest reserve.
 set_global_routing_layer_adjustment M2 $::env(PD_GRT_ADJUST_M2)

@@ -1,0 +1,121 @@
+========================
+Polmont-SCD verification
+========================
+
+The block is verified by a self-checking top-level testbench, unit benches of
+the main blocks, and a few scripts for what the testbench cannot see. The
+testbench is written from *Polmont-SCD specification* and *Polmont-SCD
+interface*. It encodes random payload with the staircase code, adds errors,
+and checks every payload word against the bit-exact reference model in
+``tb/scd_model_pkg.sv``, the latency bound on every block of a continuous
+run, the counters and the APB behaviour. The sign-off command runs it, and
+the same runs also drive the coverage and mutant checks.
+
+Testbench runs
+==============
+
+The runs are listed in ``tb/runs.txt`` and in ``design.json``. Each has a
+watchdog, and all twelve together simulate in about 5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Strong mode at an input BER of 1e-3 with a continuous line. Prints
+       ``FIGURE block_cycles``, ``FIGURE latency_cycles`` and ``FIGURE slices``.
+   * - ``weak``, ``mixed``
+     - The other two rate modes with a continuous line.
+   * - ``modes``
+     - Mode changes in both directions and into mixed mode, with the latency
+       bound on every block.
+   * - ``high_ber``
+     - An input BER above the full-rate point, throttling without loss, from
+       a random power-up state.
+   * - ``gaps`` (two seeds)
+     - Random ``egr_ready`` and ingress gaps, a flush at the end of each
+       burst, and a burst in which the egress holds the line back.
+   * - ``framing``
+     - Framing errors and the first block after each.
+   * - ``core_reset``, ``apb_reset``, ``resets``
+     - Each reset alone in mid-traffic and both together, at their minimum
+       lengths, an access in the first cycle after each reset ends, and the
+       sender's credits reset by ``rst_n``.
+   * - ``registers``
+     - Every register, access rules and the ``pslverr`` cases.
+
+Coverage
+========
+
+The sign-off command measures line and branch coverage of the RTL over all
+runs. On the RTL of this release it reads 99.3% of lines (2,095 of 2,109)
+and 99.2% of branches (1,188 of 1,197), against a bar of 90% each.
+
+Two generated tables are left out of the count, ``scd_gf_cubic_roots`` and
+``scd_gf_power254``. Each is a case statement of 512 entries, and random
+error patterns reach only some of them. ``tb/unit/run_tables.sh`` instead
+checks every entry of both tables and of the locator position table against a
+search over the whole field, and it was seen to fail on a copy with two
+entries changed.
+
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic. The bench catches 29 of the first 30 and 18 of the 20 in control
+logic, against bars of 26 and 14. Three mutants survive. Each of them changes
+no behaviour at the ports under stimulus that the interface allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``colsyn.busy`` resets to 1
+     - The column engine makes one extra pass over data macro 0 into the
+       syndrome rows of slot 0 after each reset. The pass ends 266 cycles
+       after the reset, and slot 0 cannot be granted to a block before 528
+       cycles, when a real pass rewrites the same rows.
+   * - ``colsyn.eng_pass_slot`` loads every cycle
+     - The destination slot changes only at a grant, and a grant never falls
+       inside a pass, since passes take at most 266 cycles and grants come at
+       least 512 cycles apart.
+   * - ``apb.cfg_wdata`` loads every cycle
+     - The core samples the request fields three core cycles after the request
+       rises, and APB4 holds ``paddr``, ``pwrite`` and ``pwdata`` stable until
+       ``pready``.
+
+Other checks
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it does
+   * - Unit benches
+     - ``make unit``
+     - Slice, syndrome bank and scheduler, data side, APB and the GF tables.
+   * - Four-state reset
+     - ``make xprop``
+     - Icarus simulation of the RTL from X in every flop and memory word, with
+       both resets at their minimum length. No control output
+       (``ing_credit``, ``egr_valid``, ``pready``, ``pslverr``, and
+       ``prdata`` while ``pready`` is high) may be unknown after reset.
+   * - Scan shift
+     - ``make scan-shift``
+     - Traces the 8 chains of the final netlist and shifts a random pattern of
+       the chain length plus 32 bits through each, with both clocks on one
+       tester clock, in a Verilator simulation of the kit cells.
+   * - Floorplan and layout
+     - ``make check-floorplan``, ``make check-layout``
+     - Utilization at the outline, SLVT share, macro places and
+       orientations, keep-outs, pin sides and layers, routing layers and
+       scan chains.
+
+Each of these scripts was seen to fail on a damaged input. The scan shift
+simulation has no delays, so hold at the lockup latches rests on the
+shift-mode timing of the sign-off run. The four-state simulation treats an
+unknown ``if`` condition optimistically, as Icarus does.
