@@ -26,7 +26,8 @@ set_global_routing_layer_adjustment M2 $::env(PD_GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3-M7 $::env(PD_GRT_ADJUST)
 
 # Route
-pin_access
+# Pin access is left to the detailed router, because at this size it took
+# 25 minutes here and is computed there again.
 global_route -congestion_iterations 50 -congestion_report_file $::env(PD_WORK)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack
@@ -44,8 +45,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_timing.rpt
 
-# Repair antennas on the guides
-repair_antennas -iterations 3
+# Check antennas on the guides
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+check_antennas
 check_placement -verbose
 
 # Report

@@ -107,4 +107,11 @@ for {set pair 0} {$pair < 3} {incr pair} {
   set x [expr {$data_left + $pair * $data_pair + $data_width}]
   create_blockage -region [list $x $data_bottom [expr {$x + $data_channel}] $core_top] -max_density 50
 }
+# Keep logic out of the clock gap
+# No macro pins face the gap, and bank logic that the placer put there had to cross
+# its macro on M6, which overflowed global routing at the middle of the south edge.
+set gap_left [expr {$syndrome_left + 3 * $syndrome_pair}]
+set syndrome_top [expr {$core_bottom + double([$syndrome_master getHeight]) / $dbu + $halo}]
+create_blockage -region [list $gap_left $core_bottom [expr {$gap_left + $clock_gap}] $syndrome_top]
+
 puts "macros: data row at x [format %.3f $data_left], syndrome row at x [format %.3f $syndrome_left], clock gap at x [format %.3f $clock_gap_center]"

@@ -42,8 +42,10 @@ export PD_CTS_CLUSTER_DIAMETER := 40
 export PD_HOLD_MARGIN := 10
 
 # Routing settings
-export PD_GRT_ADJUST_M2 := 0.40
-export PD_GRT_ADJUST := 0.25
+# Global route keeps 30% of M2 and 15% of M3 to M7 in reserve. With 40% and 25% it
+# overflowed by 2,189 gcell edges; with 30% and 15%, by 35.
+export PD_GRT_ADJUST_M2 := 0.30
+export PD_GRT_ADJUST := 0.15
 export PD_DRT_END_ITER := 64
 
 # Routing layers, signals on M1 to M7 only

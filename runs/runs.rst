@@ -2,9 +2,12 @@
 Runs
 ====
 
-Every run of the flow that decided something. Timing is at the SS corner with
-OCV, uncertainty and scan flops in, from placement parasitics. Area is the
-placed standard-cell and macro area with its utilization of the core.
+Every run of the flow that decided something. Setup timing is at the SS
+corner and hold at the FF corner, with OCV, uncertainty and scan flops in,
+from placement parasitics up to the clock tree and from global-route
+parasitics after it. Area is the standard-cell and macro area with its
+utilization of the core. Overflow counts gcell edges over capacity at global
+route.
 
 .. list-table::
    :header-rows: 1
@@ -45,5 +48,73 @@ placed standard-cell and macro area with its utilization of the core.
      - not run
      - not run
      - 39,151 (54%)
+   * - synth-2
+     - 3ae0066
+     - synthesis
+     - -354.8 (unbuffered)
+     - -69.2
+     - -14.0
+     - not run
+     - not run
+     - 17,052 cells
+   * - place-2
+     - 3ae0066
+     - detailed placement
+     - +1.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,910 (54%)
+   * - place-3
+     - 3ae0066
+     - detailed placement
+     - +2.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,008 (54%)
+   * - cts-1
+     - 3ae0066
+     - clock tree
+     - +10.1
+     - 0
+     - +9.9
+     - not run
+     - not run
+     - 39,853 (56%)
+   * - grt-probe
+     - 3ae0066
+     - global route (no repair)
+     - not timed
+     - not timed
+     - not timed
+     - 2,189 / 35 / 0
+     - not run
+     - 39,853 (56%)
+   * - place-4
+     - 593030b
+     - detailed placement
+     - +3.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,034 (55%)
+   * - cts-2
+     - 593030b
+     - clock tree
+     - +7.4
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - 39,907 (56%)
 
-Records: `place-1 <place-1.rst>`_.
+The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
+of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
+have the placement blockage over the clock gap.
+
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
+`cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_.
