@@ -750,7 +750,18 @@ corner, with 4 mW per data macro and 1.5 mW per syndrome macro (42 mW for all
 hierarchy this limit would be split between the levels, but ``scd`` is flat
 and takes all of it.
 
-The core clock and ``rst_n`` enter in the gap in the middle of the syndrome row.
+The core clock and ``rst_n`` enter in the 12 um gap in the middle of the
+syndrome row. No macro pins face the gap, so it is blocked for placement from
+the core edge to the top of the row. Logic placed there would serve the bank
+beside it from the macro's pinless side, and its wires would cross the macro
+on M6, the only horizontal layer above it. Each data channel is held to half
+density so that the data wires can leave the macro pins on M4.
+
+Global routing holds 25% of M2 and 10% of M3 to M7 in reserve. At that
+reserve the design routes globally without overflow (run grt-2), with M2 at 46% of its
+capacity, M4 at 39% and M6 at 29%. The vertical layers stay lightly used (M5
+at 12%, M7 under 2%), because the data flows east and west along the 2:1
+outline.
 
 
 Clocking

@@ -34,15 +34,17 @@ report_corner_slack
 report_tns -digits 1
 
 # Repair slew and load on the routed wires, then timing
+# Legalizing may move a repeater of a net that crosses a data macro by more than the
+# default of 100 rows, so the limit is raised.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_timing -hold -hold_margin $::env(PD_HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_timing.rpt
 
 # Check antennas on the guides

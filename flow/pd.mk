@@ -42,11 +42,13 @@ export PD_CTS_CLUSTER_DIAMETER := 40
 export PD_HOLD_MARGIN := 10
 
 # Routing settings
-# Global route keeps 30% of M2 and 15% of M3 to M7 in reserve. With 40% and 25% it
-# overflowed by 2,189 gcell edges; with 30% and 15%, by 35.
-export PD_GRT_ADJUST_M2 := 0.30
-export PD_GRT_ADJUST := 0.15
+# Global route keeps 25% of M2 and 10% of M3 to M7 in reserve. With 40% and 25% it
+# overflowed by 2,189 gcell edges, and with 30% and 15% it still overflowed after
+# 12 congestion iterations, with the clock gap blocked.
+export PD_GRT_ADJUST_M2 := 0.25
+export PD_GRT_ADJUST := 0.10
 export PD_DRT_END_ITER := 64
+PD_ROUTE_THREADS := 14
 
 # Routing layers, signals on M1 to M7 only
 export PD_SIGNAL_LAYERS := M2-M7
@@ -97,7 +99,7 @@ endef
 define pd_stage
 	@mkdir -p $(PD_DIR) $(PD_WORK)
 	@echo "pd: $(1) from $(PD_NETLIST)"
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(PD_THREADS) -exit flow/$(1).tcl > $(PD_WORK)/$(1).log 2>&1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(or $(2),$(PD_THREADS)) -exit flow/$(1).tcl > $(PD_WORK)/$(1).log 2>&1 \
 		|| { tail -30 $(PD_WORK)/$(1).log; exit 1; }
 	@if grep -q "^\[ERROR" $(PD_WORK)/$(1).log; then grep "^\[ERROR" $(PD_WORK)/$(1).log; exit 1; fi
 	@grep "^$(1):" $(PD_WORK)/$(1).log
@@ -130,8 +132,9 @@ $(PD_GRT_ODB): $(PD_WORK)/grt.sha256
 $(PD_WORK)/route.sha256: FORCE $(PD_GRT_ODB)
 	$(call pd_stamp,$(PD_ROUTE_INPUTS),$(PD_ROUTE_SETTINGS))
 
+# Detailed routing runs alone, so it takes most of the cores, always the same number.
 $(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
-	$(call pd_stage,route)
+	$(call pd_stage,route,$(PD_ROUTE_THREADS))
 
 $(PD_WORK)/finish.sha256: FORCE $(PD_ROUTE_ODB)
 	$(call pd_stamp,$(PD_FINISH_INPUTS),)

@@ -103,3 +103,15 @@ reason = "generated table of 512 entries that random error patterns reach only i
 [[coverage.exclude]]
 module = "scd_gf_power254"
 reason = "generated table of 512 entries that random error patterns reach only in part; tb/unit/run_tables.sh checks every entry against repeated multiplication"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[1]", "pstrb[2]", "pstrb[3]", "pprot[0]", "pprot[1]", "pprot[2]", "penable", "paddr[0]", "paddr[1]"]
+reason = "every register field lies in bits 2 to 0 of byte 0, so pwdata above bit 2 and pstrb above bit 0 carry nothing; addresses are word addresses; pprot is ignored; a transfer starts on psel alone, so that an access whose setup phase fell inside the APB reset is still answered"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the shifted bit for half a cycle wherever a scan chain passes from the pclk tree to the clk tree"

@@ -10,54 +10,66 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The RTL, its bench and the flow through
-detailed placement stand, and placed timing misses its target. Clock tree,
-routing and the full sign-off run are open (see "Closed and open" below).
+The design is **not signed off**. The RTL, its bench and the flow through the
+clock tree and global routing stand, with setup and hold met at those stages.
+Detailed routing, the GDS and the full sign-off run are open (see "Closed and
+open" below).
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.rst` has the table of runs and
-`runs/place-1.rst` the record of the first placement. The placement figures
-are from run place-1r on the RTL of commit 2b8126b, before the timing fixes of
-the commit that follows it, which have not been placed yet.
+Figures come from the runs named in `runs/runs.rst`, on the RTL of commit
+593030b and the flow of the commit that carries this file, unless a row says
+otherwise. Timing before routing rests on placement or global-route
+parasitics and on the typical-only views of the macros, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | placed WNS -201.5 ps, TNS -266.4 ns (not met) | place-1r |
-| hold, FF | met | not run (no clock tree yet) | |
-| block time, strong, 3 slices | 512 cycles | 512 | bench `+test=workload` |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | setup WNS +7.4 ps after the clock tree | cts-2 |
+| hold, FF | met | WNS +9.7 ps after the clock tree | cts-2 |
+| block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | slices | 2 to 4 | 3 | bench (CAP register) |
-| instances | about 48,000 | 136,618 cells + 18 macros after synthesis | synth-1 |
-| utilization | 53% | 53.0% floorplan, 54.5% placed | place-1r |
-| outline | 2:1 | core 378.4 x 190.1 um, die 382.8 x 194.4 um | place-1r |
-| SLVT share | at most 35% | 12.0% after synthesis; not measured after repair | synth-1 |
-| signal layers | M1 to M7 | M2 to M7 set for routing; not routed | |
+| instances | about 48,000 | 136,660 after synthesis, 147,908 after the clock tree | synth-2, cts-2 |
+| utilization | 53% | 53.0% at the outline, 56% after the clock tree | place-4, cts-2 |
+| outline | 2:1 | core 376.7 x 190.1 um, die 381.0 x 194.4 um | place-4 |
+| SLVT share | at most 35% | 10.5% of logic cells after placement | place-4 |
+| signal layers | M1 to M7 | M2 to M7 at global route, M8 and M9 power only | grt-2 |
 | static IR drop | 2% per rail | not run | |
-| scan | full scan, 8 chains | 18,769 SDFH flops in 8 chains, 2 lockup latches | place-1r |
-| sign-off | SIGNOFF PASS | `--early` PARTIAL (lock, placement, sdc, constrained, exceptions pass); bench passes | |
+| scan | full scan, 8 chains | 18,002 SDFH flops in 8 chains of 2,250 or 2,251, 3 lockup latches; shift simulation passes | cts-2 |
+| coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants, crossings and `--early` pass | |
 
 ## Closed and open
 
-Closed: specification, interface and design-review table; full-size RTL with
-its unit benches; the self-checking top-level bench with a bit-exact model,
-12 runs passing on the RTL; technology set-up, synthesis and constraints by
-mode; floorplan, macro and pin placement, power grid, scan and placement as
-scripted stages; `scripts/check_floorplan.tcl` (passes on the placed database
-and was seen to fail on a damaged copy).
+Closed: specification, interface, design-review table and verification guide;
+full-size RTL with unit benches; the self-checking top-level bench with a
+bit-exact model, 12 runs passing, coverage and mutants above their bars;
+technology set-up, synthesis and constraints by mode; floorplan, macro and pin
+placement, power grid, scan, placement and clock tree as scripted stages;
+`scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py`,
+`scripts/xprop_sim.sh` and `tb/unit/run_tables.sh`, each seen to fail on a
+damaged input; the crossings of the sign-off configuration.
 
 Open:
-- Setup timing after placement misses the aim of -50 ps. The RTL fixes for the
-  failing groups (dispatch, flip queue, bank write mask, ingress, egress, data
-  ports) are in and pass the benches, but have not been placed yet.
+- Detailed routing, the ECO stage, GDS, the hand-off views and the full
+  `make signoff` have not been run to the end. The stages exist as scripts.
+- The RC and stage-margin correlations have run only on stand-in databases,
+  so the technology set-up's per-layer RC is not calibrated yet.
+- Static IR drop has not been analysed.
 - The instance count is near three times the estimate of 48,000 (see the
   specification's Sizing section).
-- Mutants and coverage have not been run through `signoff run` yet.
-- Clock tree, routing, ECO, GDS, the full sign-off run, the RC and stage-margin
-  correlations and the hand-off views are not started.
+- After the clock tree, the egress output registers are clocked 27.8 ps later
+  than the mean register arrival at the slow corner, against sign-off's bar of
+  30 ps. Routing may push them over.
+- CI runs for about half an hour, against the aim of 20 minutes, because
+  synthesis and placement of 140,000 cells take about 20 minutes of it.
 - The ingress write request to the data ports is registered at the ingress only,
   with the grant returned in the same cycle, against the plan's register at both
-  ends of a long wire.
+  ends of a long wire. Placement meets timing with it.
+- The input BER between 1e-3 and 5e-3 at which throttling starts is not
+  measured.
+- RTL freeze has not been declared, so the outline is not a locked goal yet.
 
 ## Layout of the repository
 
@@ -65,12 +77,12 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `scd.sv` is the top |
 | `model/` | behavioural models of the two kit macros, used by the benches |
-| `tb/` | top-level self-checking bench and bit-exact reference model (`scd_model_pkg.sv`); `tb/unit/` unit benches |
+| `tb/` | top-level self-checking bench and bit-exact reference model (`scd_model_pkg.sv`); `tb/unit/` unit benches; `tb/scan/` and `tb/xprop/` the benches of the scan and four-state checks |
 | `constraints/` | SDC by mode (`scd_func.sdc`, `scd_shift.sdc`) with the shared part |
-| `scripts/` | technology set-up, table generator, floorplan check |
+| `scripts/` | technology set-up, table generator, floorplan, scan, four-state and correlation checks |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design-review table |
+| `doc/` | specification, interface, design-review table, verification |
 | `runs/` | run table, run records, layout picture |
 
 ## Tools
@@ -78,17 +90,21 @@ Open:
 The build needs the machine's installed tools: the sign-off command `signoff`
 (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, Python 3 and GNU make.
+`read_slang`, KLayout, Verilator 5, Icarus Verilog, Python 3 and GNU make.
 
 ## Use
 
     make synth            # build/scd/1_synth.v and the synthesis reports
     make place            # floorplan, power grid, scan and placement to build/scd/3_place.odb
+    make cts grt route    # clock tree, global and detailed routing
+    make finish gds       # extraction, final database, netlist, SPEF, DEF and GDS
     make unit             # unit benches of the blocks
-    make test             # what CI runs (the test command)
+    make -j3 test         # what CI runs (the test command)
+    make signoff          # everything to GDS, then every sign-off check and own script
 
-`make test` runs the top-level bench and mutants through
-`signoff run --only lock,design,bench,mutants`, the flow through placement,
-`signoff run --early` on the placed database and `scripts/check_floorplan.tcl`.
-Every stage reruns only when the content of its inputs changes.
-Make `build/` a link to a folder outside the checkout before you start.
+`make -j3 test` runs the top-level bench, coverage and mutants through
+`signoff run --only lock,design,bench,coverage,mutants`, the GF table and
+four-state checks, the flow through placement, `signoff run --early` on the
+placed database and `scripts/check_floorplan.tcl`. Every stage reruns only
+when the content of its inputs changes. Make `build/` a link to a folder
+outside the checkout before you start.
