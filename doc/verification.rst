@@ -86,6 +86,16 @@ no behaviour at the ports under stimulus that the interface allows:
        rises, and APB4 holds ``paddr``, ``pwrite`` and ``pwdata`` stable until
        ``pready``.
 
+Netlist checks
+==============
+
+The sign-off command also proves the layout netlist equivalent to the
+synthesized one (``equiv``) and runs every bench run on both netlists from
+three random starts and from all ones (``gatesim``). Both pass on the
+clock-tree database of run cts-2, with 24 of 24 gate-level runs. Equivalence
+is proved with ``scan_en`` and ``test_mode`` at 0, so the chains themselves
+rest on the scan shift simulation below.
+
 Other checks
 ============
 

@@ -111,10 +111,19 @@ route.
      - not run
      - not run
      - 39,907 (56%)
+   * - grt-2
+     - 593030b
+     - global route, setup repaired, hold repair not finished
+     - +10.0
+     - 0
+     - -50.9
+     - 0
+     - not run
+     - not measured
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
 have the placement blockage over the clock gap.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
-`cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_.
+`cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_.

@@ -115,3 +115,4 @@ reason = "every register field lies in bits 2 to 0 of byte 0, so pwdata above bi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch holds the shifted bit for half a cycle wherever a scan chain passes from the pclk tree to the clk tree"
+

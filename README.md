@@ -11,7 +11,8 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 ![placed layout](runs/placed.png)
 
 The design is **not signed off**. The RTL, its bench and the flow through the
-clock tree and global routing stand, with setup and hold met at those stages.
+clock tree stand, with setup and hold met there. Global routing has no
+overflow and meets setup after repair, but its hold repair did not finish.
 Detailed routing, the GDS and the full sign-off run are open (see "Closed and
 open" below).
 
@@ -33,12 +34,14 @@ parasitics and on the typical-only views of the macros, so it is an estimate.
 | utilization | 53% | 53.0% at the outline, 56% after the clock tree | place-4, cts-2 |
 | outline | 2:1 | core 376.7 x 190.1 um, die 381.0 x 194.4 um | place-4 |
 | SLVT share | at most 35% | 10.5% of logic cells after placement | place-4 |
-| signal layers | M1 to M7 | M2 to M7 at global route, M8 and M9 power only | grt-2 |
+| signal layers | M1 to M7 | M2 to M7 at global route, no overflow, M8 and M9 power only | grt-2 |
+| setup at global route | 1.0 GHz | WNS +10.0 ps after repair (-125.9 ps before) | grt-2 |
+| hold at global route | met | WNS -50.9 ps before repair; repair not finished | grt-2 |
 | static IR drop | 2% per rail | not run | |
 | scan | full scan, 8 chains | 18,002 SDFH flops in 8 chains of 2,250 or 2,251, 3 lockup latches; shift simulation passes | cts-2 |
 | coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants, crossings and `--early` pass | |
+| sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants, crossings and `--early` pass; on the clock-tree database size, structure, equiv and gatesim pass and rtl fails | cts-2 |
 
 ## Closed and open
 
@@ -52,8 +55,15 @@ placement, power grid, scan, placement and clock tree as scripted stages;
 damaged input; the crossings of the sign-off configuration.
 
 Open:
-- Detailed routing, the ECO stage, GDS, the hand-off views and the full
-  `make signoff` have not been run to the end. The stages exist as scripts.
+- Hold repair at global route, run with global-route parasitics, had not
+  finished after 40 minutes on one core and was stopped. Detailed routing,
+  the ECO stage, GDS, the hand-off views and the full `make signoff` have not
+  been run. The stages exist as scripts, and those after global route have
+  not run yet.
+- The sign-off check `rtl` fails on the clock-tree netlist: 972 of 21,097
+  register next states and 804 macro inputs differ from the RTL, most of them
+  behind bank write-mask and forward-select bits that synthesis merged. The
+  check `equiv` against the synthesized netlist passes. See `signoff/pending`.
 - The RC and stage-margin correlations have run only on stand-in databases,
   so the technology set-up's per-layer RC is not calibrated yet.
 - Static IR drop has not been analysed.
