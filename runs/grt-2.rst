@@ -41,6 +41,11 @@ cell further.
      - 0
      - -50.9 (worst of both)
      -
+   * - grt-2, after hold repair and legalization
+     - -27.4
+     - -0.25
+     - +25.9
+     - +8.9
 
 Global-route parasitics cost 133 ps of setup against placement parasitics on
 the worst path, and 338 endpoints failed. Slew repair added 908 buffers, and
@@ -48,5 +53,10 @@ setup repair 80 buffers and 352 resized cells, which brought setup back to
 +10.0 ps. Hold repair then found 1,798 failing endpoints, the worst on a scan
 input (``sched.xbar.upd_done_high[9]/SI``), where the clock skew between
 neighbouring chain flops exceeds the short QN to SI path at the fast corner.
-Hold repair with global-route parasitics reroutes each changed net
-incrementally, and it had not finished after 40 minutes on one core.
+Hold repair with global-route parasitics took 55 minutes on one core and
+inserted 2,807 buffers. The hold buffers and their legalization cost setup
+37 ps again, so the stage ends at -27.4 ps (TNS -0.25 ns) with no overflow
+after the incremental reroutes. The failing paths run inside the flip
+queue's head select (``sched.flipq.head_slot`` to ``head_row`` and
+``head_bank``) and in the slices' second and third stages. Area is
+40,271 um2 (56%).

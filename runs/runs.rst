@@ -113,13 +113,13 @@ route.
      - 39,907 (56%)
    * - grt-2
      - 593030b
-     - global route, setup repaired, hold repair not finished
-     - +10.0
-     - 0
-     - -50.9
+     - global route with repair
+     - -27.4
+     - -0.25
+     - +8.9
      - 0
      - not run
-     - not measured
+     - 40,271 (56%)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs

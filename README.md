@@ -10,11 +10,10 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The RTL, its bench and the flow through the
-clock tree stand, with setup and hold met there. Global routing has no
-overflow and meets setup after repair, but its hold repair did not finish.
-Detailed routing, the GDS and the full sign-off run are open (see "Closed and
-open" below).
+The design is **not signed off**. The RTL, its bench and the flow through
+global routing stand. Global routing has no overflow, hold is met, and setup
+misses by 27.4 ps with global-route parasitics. Detailed routing, the GDS and
+the full sign-off run are open (see "Closed and open" below).
 
 ## Targets and results
 
@@ -35,8 +34,8 @@ parasitics and on the typical-only views of the macros, so it is an estimate.
 | outline | 2:1 | core 376.7 x 190.1 um, die 381.0 x 194.4 um | place-4 |
 | SLVT share | at most 35% | 10.5% of logic cells after placement | place-4 |
 | signal layers | M1 to M7 | M2 to M7 at global route, no overflow, M8 and M9 power only | grt-2 |
-| setup at global route | 1.0 GHz | WNS +10.0 ps after repair (-125.9 ps before) | grt-2 |
-| hold at global route | met | WNS -50.9 ps before repair; repair not finished | grt-2 |
+| setup at global route | 1.0 GHz | WNS -27.4 ps, TNS -0.25 ns after repair (-125.9 ps before) | grt-2 |
+| hold at global route | met | +25.9 ps slow, +8.9 ps fast after repair | grt-2 |
 | static IR drop | 2% per rail | not run | |
 | scan | full scan, 8 chains | 18,002 SDFH flops in 8 chains of 2,250 or 2,251, 3 lockup latches; shift simulation passes | cts-2 |
 | coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `signoff --only coverage` |
@@ -55,11 +54,11 @@ placement, power grid, scan, placement and clock tree as scripted stages;
 damaged input; the crossings of the sign-off configuration.
 
 Open:
-- Hold repair at global route, run with global-route parasitics, had not
-  finished after 40 minutes on one core and was stopped. Detailed routing,
-  the ECO stage, GDS, the hand-off views and the full `make signoff` have not
-  been run. The stages exist as scripts, and those after global route have
-  not run yet.
+- Setup misses by 27.4 ps at global route, in the flip queue's head select
+  and the slices' early stages. Hold repair at global route took 55 minutes
+  on one core. Detailed routing, the ECO stage, GDS, the hand-off views and
+  the full `make signoff` have not been run to the end. The stages exist as
+  scripts.
 - The sign-off check `rtl` fails on the clock-tree netlist: 972 of 21,097
   register next states and 804 macro inputs differ from the RTL, most of them
   behind bank write-mask and forward-select bits that synthesis merged. The
