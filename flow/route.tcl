@@ -14,8 +14,6 @@ if {![grt::have_routes]} {
 
 # Route
 set route_args [list \
-  -bottom_routing_layer [lindex [split $::env(PD_SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(PD_SIGNAL_LAYERS) -] 1] \
   -output_drc $::env(PD_WORK)/route_drc.rpt \
   -droute_end_iter $::env(PD_DRT_END_ITER) \
   -verbose 1]
