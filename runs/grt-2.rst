@@ -60,3 +60,10 @@ after the incremental reroutes. The failing paths run inside the flip
 queue's head select (``sched.flipq.head_slot`` to ``head_row`` and
 ``head_bank``) and in the slices' second and third stages. Area is
 40,271 um2 (56%).
+
+Detailed routing (route-1) was started from this database with 14 threads.
+Pin access took 10 minutes, and the first iteration reported 37,246
+violations at 60%, which is usual for a first pass. It was stopped after 33
+minutes because its memory had grown to 40 GB of the machine's 47 GB. The
+router's memory grows with its thread count, so the next attempt needs fewer
+threads.

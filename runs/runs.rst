@@ -120,10 +120,21 @@ route.
      - 0
      - not run
      - 40,271 (56%)
+   * - route-1
+     - 593030b
+     - detailed route, stopped in the first iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 37,246 at 60% of iteration 0
+     - 40,271 (56%)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
-have the placement blockage over the clock gap.
+have the placement blockage over the clock gap. route-1 ran with 14 threads
+and was stopped after 33 minutes, at 60% of its first iteration, because its
+memory had reached 40 GB of the machine's 47 GB.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_.

@@ -12,7 +12,8 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 
 The design is **not signed off**. The RTL, its bench and the flow through
 global routing stand. Global routing has no overflow, hold is met, and setup
-misses by 27.4 ps with global-route parasitics. Detailed routing, the GDS and
+misses by 27.4 ps with global-route parasitics. Detailed routing was stopped in
+its first iteration when its memory neared the machine's limit. The GDS and
 the full sign-off run are open (see "Closed and open" below).
 
 ## Targets and results
@@ -56,8 +57,9 @@ damaged input; the crossings of the sign-off configuration.
 Open:
 - Setup misses by 27.4 ps at global route, in the flip queue's head select
   and the slices' early stages. Hold repair at global route took 55 minutes
-  on one core. Detailed routing, the ECO stage, GDS, the hand-off views and
-  the full `make signoff` have not been run to the end. The stages exist as
+  on one core. Detailed routing (route-1, 14 threads) was stopped at 60%
+  of its first iteration with 40 GB in use, so the ECO stage, GDS, the
+  hand-off views and the full `make signoff` have not been run. The stages exist as
   scripts.
 - The sign-off check `rtl` fails on the clock-tree netlist: 972 of 21,097
   register next states and 804 macro inputs differ from the RTL, most of them
