@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop power-sources correlate ci signoff clean
+.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop power-sources correlate ci signoff clean views
 
 all: place
 
@@ -58,7 +58,7 @@ correlate: finish
 
 # Full sign-off from the committed files to GDS
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/scd.toml --out build/signoff/scd || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \

@@ -21,9 +21,12 @@ foreach net [$block getNets] {
 }
 
 # Reserve capacity where the detailed router needs room
-# M2 carries most pin access beside the M1 rails, so it keeps the largest reserve.
+# M2 and M3 carry the pin access beside the M1 rails, so they keep the largest reserves,
+# and long wires move up to M4 to M7.
 set_global_routing_layer_adjustment M2 $::env(PD_GRT_ADJUST_M2)
-set_global_routing_layer_adjustment M3-M7 $::env(PD_GRT_ADJUST)
+set_global_routing_layer_adjustment M3 $::env(PD_GRT_ADJUST_M3)
+set_global_routing_layer_adjustment M4 $::env(PD_GRT_ADJUST_M4)
+set_global_routing_layer_adjustment M5-M7 $::env(PD_GRT_ADJUST)
 
 # Route
 # Pin access is left to the detailed router, because at this size it took

@@ -29,6 +29,7 @@ export PD_FINAL_SPEF := $(PD_DIR)/final.spef
 export PD_FINAL_SDC := $(PD_DIR)/final.sdc
 export PD_FINAL_GDS := $(PD_DIR)/final.gds
 export PD_FINAL_PICTURE := $(PD_WORK)/final.png
+export PD_VIEWS_DIR := $(PD_DIR)/views
 
 # Floorplan settings
 # The outline is frozen with the RTL. It is sized from the standard-cell area of the
@@ -47,14 +48,19 @@ export PD_CTS_CLUSTER_DIAMETER := 40
 export PD_HOLD_MARGIN := 10
 
 # Routing settings
-# Global route keeps 25% of M2 and 10% of M3 to M7 in reserve. With 40% and 25% it
-# overflowed by 2,189 gcell edges, and with 30% and 15% it still overflowed after
-# 12 congestion iterations, with the clock gap blocked.
-export PD_GRT_ADJUST_M2 := 0.25
+# Global route keeps 45% of M2, 40% of M3 and 20% of M4 in reserve, and 10% of M5 to M7.
+# Route-3 (25% on M2, 10% above) left 88% of its markers on M2 and M3 in the logic band,
+# in bins of average cell density, while M5 and M7 carried 10% and 1% of their capacity.
+# These reserves move a fifth of the M2 and M3 demand upward for 2% more wire, with no
+# overflow. Uniform reserves of 40% on M2 and 25% on M3 to M7 overflowed (grt-1).
+export PD_GRT_ADJUST_M2 := 0.45
+export PD_GRT_ADJUST_M3 := 0.40
+export PD_GRT_ADJUST_M4 := 0.20
 export PD_GRT_ADJUST := 0.10
-export PD_DRT_END_ITER := 64
-# 14 threads took 40 GB of the machine's 47 GB in the first iteration (route-1)
-PD_ROUTE_THREADS := 8
+export PD_DRT_END_ITER := 10
+# The router's memory grew to 46 GB at 8 threads (route-3) and 40 GB at 14 (route-1),
+# so it does not follow the thread count, and the run takes 12 of the 15 cores.
+PD_ROUTE_THREADS := 12
 
 # ECO settings
 export PD_ECO_SETUP_MARGIN := 5
@@ -69,7 +75,8 @@ PD_PLACE_SETTINGS := PD_PLACE_DENSITY=$(PD_PLACE_DENSITY) PD_SCAN_CHAINS=$(PD_SC
 	PD_SIGNAL_LAYERS=$(PD_SIGNAL_LAYERS) PD_CLOCK_LAYERS=$(PD_CLOCK_LAYERS) PD_SDC=$(PD_SDC)
 PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIAMETER=$(PD_CTS_CLUSTER_DIAMETER) \
 	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
-PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
+PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST_M3=$(PD_GRT_ADJUST_M3) \
+	PD_GRT_ADJUST_M4=$(PD_GRT_ADJUST_M4) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
 PD_ROUTE_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	$(PD_NETLIST) $(PD_TECH)/tech.tcl $(PD_TECH)/tracks.tcl $(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef)
@@ -83,8 +90,10 @@ PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN
 PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard $(PD_KIT)/gds/*.gds)
+PD_VIEWS_INPUTS := flow/views_lef.tcl flow/views_lib.tcl $(PD_WORK)/finish.sha256 $(PD_WORK)/gds.sha256 $(PD_TECH)/tech.tcl \
+	$(PD_SDC) $(wildcard constraints/scd_common.sdc) $(foreach macro,$(PD_MACROS),$(PD_KIT)/lib/NLDM/$(macro).lib)
 
-.PHONY: floorplan place cts grt route eco finish gds FORCE
+.PHONY: floorplan place cts grt route eco finish gds views FORCE
 
 floorplan: $(PD_FLOORPLAN_ODB)
 
@@ -101,6 +110,8 @@ eco: $(PD_ECO_ODB)
 finish: $(PD_FINAL_ODB)
 
 gds: $(PD_FINAL_GDS)
+
+views: $(PD_VIEWS_DIR)/scd.sha256
 
 # Rewrite a stamp only when the content of the inputs or the settings change
 define pd_stamp
@@ -181,3 +192,34 @@ $(PD_FINAL_GDS): $(PD_WORK)/gds.sha256
 		-r $(FLOW_HOME)/util/def2stream.py > $(PD_WORK)/gds.log 2>&1 || { tail -30 $(PD_WORK)/gds.log; exit 1; }
 	@grep -i "error" $(PD_WORK)/gds.log && exit 1 || true
 	@ls -l $@
+
+# Hand-off views for chip integration
+$(PD_WORK)/views.sha256: FORCE $(PD_FINAL_ODB) $(PD_FINAL_GDS)
+	$(call pd_stamp,$(PD_VIEWS_INPUTS),)
+
+# Write the timing model of one corner in a session of its own
+define pd_timing_model
+	@echo "pd: views_lib $(1) from $(PD_FINAL_ODB)"
+	PD_CORNER=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(PD_THREADS) -exit flow/views_lib.tcl > $(PD_WORK)/views_lib_$(1).log 2>&1 \
+		|| { tail -30 $(PD_WORK)/views_lib_$(1).log; exit 1; }
+	@if grep -q "^\[ERROR" $(PD_WORK)/views_lib_$(1).log; then grep "^\[ERROR" $(PD_WORK)/views_lib_$(1).log; exit 1; fi
+	@grep "^views_lib:" $(PD_WORK)/views_lib_$(1).log
+endef
+
+PD_VIEWS := scd.gds scd.lef scd_slow.lib scd_fast.lib scd.v scd.spef scd.sdc
+
+# Collect the abstract, the timing models and the final layout, netlist, parasitics and constraints
+$(PD_VIEWS_DIR)/scd.sha256: $(PD_WORK)/views.sha256
+	rm -rf $(PD_VIEWS_DIR)
+	$(call pd_stage,views_lef)
+	$(call pd_timing_model,slow)
+	$(call pd_timing_model,fast)
+	cp $(PD_FINAL_GDS) $(PD_VIEWS_DIR)/scd.gds
+	cp $(PD_FINAL_NETLIST) $(PD_VIEWS_DIR)/scd.v
+	cp $(PD_FINAL_SPEF) $(PD_VIEWS_DIR)/scd.spef
+	cp $(PD_FINAL_SDC) $(PD_VIEWS_DIR)/scd.sdc
+	@for view in $(PD_VIEWS); do \
+		test -s $(PD_VIEWS_DIR)/$$view || { echo "views: $(PD_VIEWS_DIR)/$$view is missing or empty"; exit 1; }; \
+	done
+	cd $(PD_VIEWS_DIR) && sha256sum $(PD_VIEWS) > scd.sha256
+	@ls -l $(PD_VIEWS_DIR)

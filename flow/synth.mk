@@ -48,10 +48,14 @@ $(SYNTH_WORK)/$(SYNTH_DESIGN).sha256: FORCE $(TECH_DIR)/tech.json
 	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no RTL sources"; exit 1; }
 	$(call content_stamp,$(SYNTH_INPUTS),echo "top $(SYNTH_DESIGN)" && yosys -V && openroad -version)
 
+# The flow's make is called by name, not as $(MAKE), so that a dry run (make -n) prints
+# the synthesis instead of running it.
+ORFS_MAKE := make
+
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_WORK)/$(SYNTH_DESIGN).sha256
 	@echo "synth: $(SYNTH_DESIGN) from $(words $(SYNTH_SOURCES)) files"
 	rm -rf $(SYNTH_WORK)/orfs/$(SYNTH_DESIGN)
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	env -u MAKEFLAGS -u MFLAGS $(ORFS_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_WORK)/orfs/$(SYNTH_DESIGN) \
 		DESIGN_NAME=$(SYNTH_DESIGN) SDC_FILE=$(abspath $(SYNTH_SDC)) VERILOG_FILES="$(abspath $(SYNTH_SOURCES))" NUM_CORES=$(SYNTH_THREADS) \
 		DONT_USE_CELLS="$$(sed -n 's/^TECH_DONT_USE := //p' $(TECH_DIR)/tech.mk)" synth
