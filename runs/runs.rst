@@ -192,6 +192,15 @@ route.
      - not run
      - not run
      - 40,027 (53%)
+   * - grt-4
+     - 9bcb0c6
+     - global route with repair, reserves 45/40/20/10%
+     - +8.6
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 40,252 (53%)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -206,4 +215,5 @@ the frozen RTL, and place-5 and later the frozen outline (core 390.960 x
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_, `synth-3 <synth-3.rst>`_,
-`place-5, cts-3 and grt-3 <grt-3.rst>`_, `cts-4 <cts-4.rst>`_.
+`place-5, cts-3 and grt-3 <grt-3.rst>`_, `cts-4 <cts-4.rst>`_,
+`grt-4 <grt-4.rst>`_.
