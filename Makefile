@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop power-sources correlate ci signoff clean views
+.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop power-sources correlate ci signoff signoff-run clean views
 
 all: place
 
@@ -57,15 +57,13 @@ correlate: finish
 	openroad -no_splash -no_init -threads 4 -exit scripts/correlate_stages.tcl
 
 # Full sign-off from the committed files to GDS
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, also after another has failed, and the target fails if any of them
+# failed. With -j they run side by side.
 signoff: gds views
-	@status=0; \
-	signoff run signoff/scd.toml --out build/signoff/scd || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	$(MAKE) --no-print-directory correlate || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k signoff-run check-layout scan-shift xprop correlate
+
+signoff-run: gds
+	signoff run signoff/scd.toml --out build/signoff/scd
 
 # what CI runs
 test: bench tables xprop place early check-floorplan
