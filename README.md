@@ -121,10 +121,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make cts grt route    # clock tree, global and detailed routing
     make eco              # extraction, timing repair and rerouting of the changed nets
     make finish gds       # final database, netlist, DEF, SPEF and GDS
+    make views            # hand-off views in build/scd/views: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC
     make power-sources    # feed points of the IR-drop check, after the floorplan
     make unit             # unit benches of the blocks
     make -j3 test         # what CI runs (the test command)
-    make signoff          # everything to GDS, then every sign-off check and own script
+    make -j4 signoff      # everything to GDS and the views, then every sign-off check and own script
 
 `make -j3 test` took 17 min 12 s from a clean checkout of commit 72209bb
 on this machine, with an empty HOME. It
