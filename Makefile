@@ -62,8 +62,10 @@ correlate: finish
 signoff: gds views
 	$(MAKE) --no-print-directory -k signoff-run check-layout scan-shift xprop correlate
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-run: gds
-	signoff run signoff/scd.toml --out build/signoff/scd
+	signoff run signoff/scd.toml $(SIGNOFF_FLAGS) --out build/signoff/scd
 
 # what CI runs
 test: bench tables xprop place early check-floorplan

@@ -79,7 +79,7 @@ puts "eco: $changed nets to route again"
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_eco.rpt
 if {$changed > 0} {
-  detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt -droute_end_iter $::env(PD_DRT_END_ITER) -verbose 1
+  detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1
 }
 
 # Fill the rows again

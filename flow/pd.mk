@@ -57,7 +57,14 @@ export PD_GRT_ADJUST_M2 := 0.45
 export PD_GRT_ADJUST_M3 := 0.40
 export PD_GRT_ADJUST_M4 := 0.20
 export PD_GRT_ADJUST := 0.10
-export PD_DRT_END_ITER := 10
+# The first full pass to GDS routes iterations 0 to 3 of the router and keeps what is
+# left, so that sign-off lists every class of violation early. The first three
+# iterations rip up and reroute the whole design (about 45 minutes each in route-4);
+# later ones work only around the markers.
+export PD_DRT_END_ITER := 3
+# Antenna repair and the ECO route the nets that lost their wires: in the router's
+# first three iterations on a routed design, only those nets are routed.
+export PD_DRT_ECO_END_ITER := 2
 # The router's memory grew to 46 GB at 8 threads (route-3) and 40 GB at 14 (route-1),
 # so it does not follow the thread count, and the run takes 12 of the 15 cores.
 PD_ROUTE_THREADS := 12
@@ -77,7 +84,7 @@ PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIA
 	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
 PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST_M3=$(PD_GRT_ADJUST_M3) \
 	PD_GRT_ADJUST_M4=$(PD_GRT_ADJUST_M4) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
-PD_ROUTE_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)
+PD_ROUTE_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	$(PD_NETLIST) $(PD_TECH)/tech.tcl $(PD_TECH)/tracks.tcl $(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef)
 PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/constraints.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl \
@@ -86,7 +93,7 @@ PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(
 PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
 PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
-PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_DRT_END_ITER=$(PD_DRT_END_ITER)
+PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard $(PD_KIT)/gds/*.gds)

@@ -25,13 +25,18 @@ detailed_route {*}$route_args
 # loses only those steps
 write_db $::env(PD_WORK)/route_drt.odb
 
-# Repair antennas that the routed wires break, and route again
+# Repair antennas that the routed wires break, and route the nets that lost their
+# wires
+set eco_route_args [list \
+  -output_drc $::env(PD_WORK)/route_antenna_drc.rpt \
+  -droute_end_iter $::env(PD_DRT_ECO_END_ITER) \
+  -verbose 1]
 for {set round 1} {$round <= 2} {incr round} {
   if {![check_antennas]} {
     break
   }
   repair_antennas
-  detailed_route {*}$route_args
+  detailed_route {*}$eco_route_args
 }
 check_antennas -report_file $::env(PD_WORK)/route_antennas.rpt
 
