@@ -57,14 +57,14 @@ export PD_GRT_ADJUST_M2 := 0.45
 export PD_GRT_ADJUST_M3 := 0.40
 export PD_GRT_ADJUST_M4 := 0.20
 export PD_GRT_ADJUST := 0.10
-# The first full pass to GDS routes iterations 0 to 3 of the router and keeps what is
-# left, so that sign-off lists every class of violation early. The first three
-# iterations rip up and reroute the whole design (about 45 minutes each in route-4);
-# later ones work only around the markers.
-export PD_DRT_END_ITER := 3
-# Antenna repair and the ECO route the nets that lost their wires: in the router's
-# first three iterations on a routed design, only those nets are routed.
-export PD_DRT_ECO_END_ITER := 2
+# The router's iterations 0 to 2 rip up and reroute the whole design (16 and 15 minutes
+# for the first two on 12 threads in route-5); later ones work only around the markers.
+# Iteration 1 left 6,221 violations in route-5. The route ends after iteration 12 and
+# keeps what is left for sign-off to list.
+export PD_DRT_END_ITER := 12
+# Antenna repair and the ECO route the nets that lost their wires: on a routed design,
+# the router's iterations 0 to 2 route only those nets, and 3 to 6 repair the markers.
+export PD_DRT_ECO_END_ITER := 6
 # The router's memory grew to 46 GB at 8 threads (route-3) and 40 GB at 14 (route-1),
 # so it does not follow the thread count, and the run takes 12 of the 15 cores.
 PD_ROUTE_THREADS := 12
