@@ -83,7 +83,7 @@ if {$changed > 0} {
 }
 
 # Fill the rows again
-filler_placement [concat $::tech::fill_cells(LVT)]
+filler_placement [concat $::tech::fill_cells(LVT) $::tech::fill_cells(RVT) $::tech::fill_cells(SLVT)]
 global_connect
 check_placement -verbose
 

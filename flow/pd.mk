@@ -19,6 +19,7 @@ export PD_PLACE_ODB := $(PD_DIR)/3_place.odb
 export PD_PICTURE := $(PD_WORK)/place.png
 export PD_CTS_ODB := $(PD_DIR)/4_cts.odb
 export PD_GRT_ODB := $(PD_DIR)/5_1_grt.odb
+export PD_DRT_ODB := $(PD_DIR)/5_2_drt.odb
 export PD_ROUTE_ODB := $(PD_DIR)/5_2_route.odb
 export PD_ROUTE_SPEF := $(PD_WORK)/route.spef
 export PD_ECO_ODB := $(PD_DIR)/5_3_eco.odb
@@ -84,7 +85,8 @@ PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIA
 	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
 PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST_M3=$(PD_GRT_ADJUST_M3) \
 	PD_GRT_ADJUST_M4=$(PD_GRT_ADJUST_M4) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
-PD_ROUTE_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
+PD_DRT_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)
+PD_ROUTE_SETTINGS := PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	$(PD_NETLIST) $(PD_TECH)/tech.tcl $(PD_TECH)/tracks.tcl $(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef)
 PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/constraints.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl \
@@ -92,7 +94,8 @@ PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/constraints.tcl $(PD_WORK)/
 PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl $(PD_SDC) $(wildcard constraints/scd_common.sdc)
 PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
 PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
-PD_ROUTE_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
+PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
+PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
 PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
@@ -100,7 +103,7 @@ PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard
 PD_VIEWS_INPUTS := flow/views_lef.tcl flow/views_lib.tcl $(PD_WORK)/finish.sha256 $(PD_WORK)/gds.sha256 $(PD_TECH)/tech.tcl \
 	$(PD_SDC) $(wildcard constraints/scd_common.sdc) $(foreach macro,$(PD_MACROS),$(PD_KIT)/lib/NLDM/$(macro).lib)
 
-.PHONY: floorplan place cts grt route eco finish gds views FORCE
+.PHONY: floorplan place cts grt drt route eco finish gds views FORCE
 
 floorplan: $(PD_FLOORPLAN_ODB)
 
@@ -109,6 +112,8 @@ place: $(PD_PLACE_ODB)
 cts: $(PD_CTS_ODB)
 
 grt: $(PD_GRT_ODB)
+
+drt: $(PD_DRT_ODB)
 
 route: $(PD_ROUTE_ODB)
 
@@ -161,12 +166,19 @@ $(PD_WORK)/grt.sha256: FORCE $(PD_CTS_ODB)
 $(PD_GRT_ODB): $(PD_WORK)/grt.sha256
 	$(call pd_stage,grt)
 
-$(PD_WORK)/route.sha256: FORCE $(PD_GRT_ODB)
-	$(call pd_stamp,$(PD_ROUTE_INPUTS),$(PD_ROUTE_SETTINGS))
+$(PD_WORK)/drt.sha256: FORCE $(PD_GRT_ODB)
+	$(call pd_stamp,$(PD_DRT_INPUTS),$(PD_DRT_SETTINGS))
 
 # Detailed routing runs alone, so it takes most of the cores, always the same number.
-$(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
+$(PD_DRT_ODB): $(PD_WORK)/drt.sha256
 	$(call pd_stage,route,$(PD_ROUTE_THREADS))
+
+# Antenna repair and fill, kept apart so that a change to them does not route again
+$(PD_WORK)/route.sha256: FORCE $(PD_DRT_ODB)
+	$(call pd_stamp,$(PD_ROUTE_INPUTS),$(PD_ROUTE_SETTINGS))
+
+$(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
+	$(call pd_stage,route_fill,$(PD_ROUTE_THREADS))
 
 # Extract the routed wires, then repair the last timing misses and route the changed nets
 $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)

@@ -21,29 +21,5 @@ set route_args [list \
   -droute_end_iter $::env(PD_DRT_END_ITER) \
   -verbose 1]
 detailed_route {*}$route_args
-# Keep the routed database before antenna repair and fill, so that a later stop
-# loses only those steps
-write_db $::env(PD_WORK)/route_drt.odb
-
-# Repair antennas that the routed wires break, and route the nets that lost their
-# wires
-set eco_route_args [list \
-  -output_drc $::env(PD_WORK)/route_antenna_drc.rpt \
-  -droute_end_iter $::env(PD_DRT_ECO_END_ITER) \
-  -verbose 1]
-for {set round 1} {$round <= 2} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$eco_route_args
-}
-check_antennas -report_file $::env(PD_WORK)/route_antennas.rpt
-
-# Fill the rows
-filler_placement [concat $::tech::fill_cells(LVT)]
-global_connect
-check_placement -verbose
-
-write_db $::env(PD_ROUTE_ODB)
-puts "route: wrote $::env(PD_ROUTE_ODB)"
+write_db $::env(PD_DRT_ODB)
+puts "route: wrote $::env(PD_DRT_ODB)"
