@@ -9,6 +9,9 @@ source $flow_dir/constraints.tcl
 source $::env(PD_TECH)/rc.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
+# Take the fillers out first: removing them after the parasitics are set leaves the
+# estimator with pending changes, and repair_timing then stops with EST-0104.
+remove_fillers
 # Annotate the extracted wires, and estimate the nets that the repair changes from
 # their placement
 global_route -start_incremental
@@ -45,7 +48,6 @@ proc signal_nets {block} {
 
 # Record every signal net before the repair
 set block [ord::get_db_block]
-remove_fillers
 array set before {}
 foreach net [signal_nets $block] {
   set before([$net getName]) [net_signature $net]
