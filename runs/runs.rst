@@ -201,6 +201,42 @@ route.
      - 0
      - not run
      - 40,252 (53%)
+   * - grt-5
+     - 9bcb0c6
+     - make grt on a new machine, same flow as grt-4
+     - +8.6
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 40,252 (53%)
+   * - route-6
+     - 9bcb0c6
+     - detailed route, 0 violations after iteration 6; stopped at fill (DPL-0050)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - 40,252 (53%)
+   * - route-7
+     - 9bcb0c6
+     - detailed route, antenna check, fill
+     - -39.2 (extracted)
+     - -1.0
+     - -11.3 (extracted)
+     - 0
+     - 0 (router)
+     - 40,252 (53%)
+   * - signoff-1
+     - 9bcb0c6
+     - ECO, GDS and sign-off run on route-7
+     - +4.9
+     - 0
+     - +0.3 func FF; -250.2 shift SS
+     - 0
+     - 0 (drc and routing pass)
+     - 40,272 (53%)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -216,4 +252,6 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_, `synth-3 <synth-3.rst>`_,
 `place-5, cts-3 and grt-3 <grt-3.rst>`_, `cts-4 <cts-4.rst>`_,
-`grt-4 <grt-4.rst>`_.
+`grt-4 <grt-4.rst>`_, `route-4 <route-4.rst>`_,
+`grt-5 and route-5 to route-7 <route-6.rst>`_,
+`signoff-1 <signoff-1.rst>`_, `RC calibration <rc-calibration.rst>`_.

@@ -168,6 +168,9 @@ if {[catch {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      # Fill and decap cells of a filled database are no logic
+      continue
     } else {
       set placed_area [expr {$placed_area + $area}]
       if {![string match "TAPCELL*" [$master getName]]} {

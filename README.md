@@ -8,42 +8,48 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 1.0 GHz, with six `fakeram7_256x256` data macros and twelve
 `fakeregfile_64x64` syndrome macros.
 
-![placed layout of run place-5](runs/placed.png)
+![routed layout of run route-7](runs/routed.png)
 
 The design is **not signed off**. The RTL is frozen, and so is the outline:
-core 390.960 x 194.400 um, die 395.280 x 198.720 um (78,550 um2). On the
-frozen RTL and outline the flow reaches global routing with no overflow,
-setup met by +10.0 ps and hold by +4.6 ps (run grt-3). Detailed routing was
-started on the earlier design and on the frozen one, and each run was stopped
-after two iterations (route-2, route-3). The clock tree has changed since
-(cts-4), so the GDS, the ECO stage and the full sign-off run are still open.
+core 390.960 x 194.400 um, die 395.280 x 198.720 um (78,550 um2). The flow
+has taken the design from an empty build folder to GDS: placement, clock
+tree, global routing with no overflow, detailed routing with no violation
+(route-7), the ECO stage, the final database, GDS and the hand-off views.
+`make -j4 signoff` on commit 0830483 (run signoff-1) built the stages from
+the ECO on, reusing by their stamps the earlier stages that `make grt` and
+`make route` had built from the same inputs, and ran every sign-off check
+in the modes `func` and `shift` at the SS, TT and FF corners, and the
+project's own scripts. Its verdict was SIGNOFF FAIL: 24 checks passed, and
+ir, slack, clocks and electrical failed. The failures are listed, with
+their figures, in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`. Rows that name
-synth-3, place-5, cts-3 or grt-3 are on the frozen RTL of commit 9bcb0c6 and
-the flow of that commit. cts-4 ran the clock-tree stage of commit c8ad6ff,
-which the next route starts from. Timing before routing rests on
-placement or global-route parasitics and on the typical-only views of the
-macros, so it is an estimate.
+Figures come from the runs named in `runs/runs.rst`; signoff-1 is the
+sign-off command's run on the final database of route-7, with its own
+extraction (runs/signoff-1.rst). Timing of the macros rests on their
+typical-only views, so paths through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | setup WNS +10.0 ps at global route | grt-3 |
-| hold, FF | met | WNS +4.6 ps at global route (+17.6 ps at SS) | grt-3 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | setup met in both modes at every corner, WNS +4.9 ps at SS | signoff-1 |
+| hold | met | met in `func` at every corner (+0.3 ps at FF, +22.9 ps at SS); missed in `shift` by 250 ps at SS, 196 ps at FF, at 44 endpoints (clock-domain crossings) | signoff-1 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | slices | 2 to 4 | 3 | bench (CAP register) |
-| instances | about 48,000 | 137,422 after synthesis, 151,932 at global route | synth-3, grt-3 |
-| utilization | 53% | 53.0% at the frozen outline, 53% at global route | place-5, grt-3 |
+| instances | about 48,000 | 137,404 after synthesis, 152,025 logic cells routed | signoff-1, route-7 |
+| utilization | 53% | 52.99% at the frozen outline, 53% routed (40,272 um2) | route-7 |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um | place-5 |
-| SLVT share | at most 35% | 10.2% of logic cells after placement | place-5 |
-| signal layers | M1 to M7 | M2 to M7 at global route, no overflow, M8 and M9 power only | grt-3 |
-| static IR drop | 2% per rail | not run; the check is set up with feed points at the bumps | |
-| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the grt-3 netlist | grt-3 |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants, placement, sdc, constrained and exceptions pass in CI; size, structure, equiv, rtl, crossings and gatesim pass on the cts-3 database | cts-3 |
+| SLVT share | at most 35% | 10.6% of logic cells (16,048 of 152,025) | route-7, `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations, DRC and LVS clean | route-7, signoff-1 |
+| slew and capacitance | Liberty limits | 890 pins over the 320 ps slew limit at SS, 72 at FF; 2 to 3 outputs over capacitance; 18 ports without a buffer | signoff-1 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 110.5 ps at 26 of 18,059 clock pins; port skew 26.9 ps at SS | signoff-1 |
+| power | | 180.9 mW at SS on the bench's workload, 127.6 mW of it in the macros' models | signoff-1 |
+| static IR drop | 2% per rail | 15.3% on VDD, 13.5% on VSS, worst at syndrome memory banks[4] by the lower edge, feed points at 45 assumed bumps | signoff-1 |
+| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the routed netlist | signoff-1, `make scan-shift` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-1 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (ir, slack, clocks, electrical), each with its row in `signoff/pending` | signoff-1 |
 
 ## Closed and open
 
@@ -51,40 +57,41 @@ Closed: specification, interface, design-review table and verification guide;
 full-size RTL with unit benches, frozen; the self-checking top-level bench
 with a bit-exact model, 12 runs passing, coverage and mutants above their bars
 and in CI; technology set-up, synthesis and constraints by mode; floorplan,
-macro and pin placement, power grid, scan, placement, clock tree and global
-routing as scripted stages; `scripts/check_floorplan.tcl`,
-`scripts/scan_shift_sim.py`, `scripts/xprop_sim.sh` and
-`tb/unit/run_tables.sh`, each seen to fail on a damaged input; the
-crossings of the sign-off configuration; the cause of the `rtl` failure
-(registers that synthesis replaced by constants, runs/synth-3.rst).
+macro and pin placement, power grid, scan, placement, clock tree, global and
+detailed routing, antenna check, fill, ECO, final database, GDS and
+hand-off views as scripted stages; a first full `make signoff` with every
+check run; `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py`,
+`scripts/xprop_sim.sh` and `tb/unit/run_tables.sh`, each seen to fail on a
+damaged input; the crossings of the sign-off configuration; the first RC
+and stage-margin correlation (runs/rc-calibration.rst).
 
-Open:
-- Detailed routing has not finished. route-2, on the earlier design, left
-  21,401 violations after two iterations (60 and 73 minutes) and was stopped
-  in the third, since the count had almost stopped falling. route-3, on the
-  frozen design (grt-3), left 12,414 after two iterations (49 and 56
-  minutes), most of them in the logic band between the macro rows, and was
-  stopped because cts-4 replaces its database. Detailed routing at this size
-  takes about 46 GB, so on this 47 GB machine it needs swap space.
-- The ECO stage (`flow/eco.tcl`), finishing, GDS, the hand-off views and
-  `make signoff` have not run on the design. The ECO, finishing, GDS and
-  correlation scripts have run once on the flow's example design `gcd`,
-  which found the rebuffering fault fixed in `flow/eco.tcl`. The scan shift
-  simulation has run on the grt-3 netlist, not yet on a routed one.
-- Static IR drop has not been analysed. The feed points are 45 bumps on a
-  25 x 50 um grid (`signoff/scd.power.toml`, written by
-  `make power-sources`), an assumption until the package's bump map is known.
-- The RC and stage-margin correlations have not run on this design, so the
-  technology set-up's per-layer RC is not calibrated yet.
-- In grt-3 the memory clock pins hung on leaf nets of the register tree,
-  with slews up to 113 ps at the slow corner against sign-off's clock-pin
-  bar of 60 ps at the typical corner. The clock-tree stage now gives each
-  memory a buffer of its own (22 to 37 ps in run cts-4, placement
-  parasitics), so global and detailed routing must run again from the
-  clock tree (runs/cts-4.rst).
-- The ingress credit register is clocked 29.7 ps later than the mean
-  register arrival at the slow corner on grt-3 (placement parasitics),
-  against sign-off's port-skew bar of 30 ps.
+Open (each failing sign-off item has its row in `signoff/pending`):
+- Four sign-off checks fail (runs/signoff-1.rst): slew at 890 pins at SS
+  and capacitance at 2 to 3 outputs, which the ECO stage does not repair,
+  and 18 ports without a buffer; hold in the mode `shift` at 44 endpoints
+  (worst -250 ps), pclk-to-clk crossings that the shift SDC times as
+  synchronous; clock-pin slew of 110.5 ps at 26 pins; and static IR drop of
+  15.3% on VDD at a syndrome memory by the lower edge. Hold in `func` at FF
+  is met by only 0.3 ps.
+- The IR-drop feed points are 45 bumps on a 25 x 50 um grid
+  (`signoff/scd.power.toml`, written by `make power-sources`), an assumption
+  until the package's bump map is known.
+- `make correlate` fails: 47 of the 1,000 worst paths are more than 20 ps
+  optimistic at global route, 36 of them from syndrome-memory read data,
+  and the netlists differ by the ECO's 272 instances. The layer factors of
+  the technology set-up stay at 1.00 (runs/rc-calibration.rst). The
+  recipe stops at the RC script's failure, so its stage-margin script does
+  not run under make.
+- The syndrome memories are clocked about 65 ps after the registers that
+  read them, which their read paths pay for (worst setup path, +4.9 ps).
+- The ECO takes the wires off the nets of cells that only changed their
+  threshold voltage, so its reroute takes two whole-die router iterations
+  (36 minutes in signoff-1).
+- On this 47 GB machine detailed routing peaks at 47.8 GB and needs swap
+  space. From synthesis to sign-off the flow took about 3 h 50 min here:
+  synthesis 4 min, placement 3, clock tree 4, global route 37, detailed
+  route 56, ECO 50 with its extraction, final database, GDS and views
+  about 15, and the sign-off run 57.
 - The instance count is near three times the estimate of 48,000 (see the
   specification's Sizing section).
 - The ingress write request to the data ports is registered at the ingress only,
@@ -118,7 +125,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 
     make synth            # build/scd/1_synth.v and the synthesis reports
     make place            # floorplan, power grid, scan and placement to build/scd/3_place.odb
-    make cts grt route    # clock tree, global and detailed routing
+    make cts grt          # clock tree, global routing with repair
+    make drt route        # detailed routing; antenna check and repair, fill
     make eco              # extraction, timing repair and rerouting of the changed nets
     make finish gds       # final database, netlist, DEF, SPEF and GDS
     make views            # hand-off views in build/scd/views: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC
@@ -126,6 +134,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make unit             # unit benches of the blocks
     make -j3 test         # what CI runs (the test command)
     make -j4 signoff      # everything to GDS and the views, then every sign-off check and own script
+                          # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
 `make -j3 test` took 17 min 12 s from a clean checkout of commit 72209bb
 on this machine, with an empty HOME. It
