@@ -136,9 +136,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make -j4 signoff      # everything to GDS and the views, then every sign-off check and own script
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`make -j3 test` took 17 min 12 s from a clean checkout of commit 72209bb
-on this machine, with an empty HOME. It
-runs the top-level bench, coverage and mutants through
+`make -j3 test` took about 17 minutes from a clean clone of commit 0830483
+with the Makefile and `scripts/check_floorplan.tcl` of commit 23aa267
+on this machine, with an empty build folder and an empty HOME, and passed;
+it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
 four-state checks, the flow through placement, `signoff run --early` on the
 placed database and `scripts/check_floorplan.tcl`. Every stage reruns only
