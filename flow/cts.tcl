@@ -149,6 +149,16 @@ foreach name [lsort [array names memory_pins]] {
     error "cts: leaf [$best_leaf getName] of $name has no tree buffer ahead of it"
   }
   set source_net [leaf_input_net $branch_driver]
+  # Tap that many tree levels higher still, so that the memory is clocked ahead of
+  # the registers that read it (PD_CTS_MEMORY_LEAD_LEVELS, see flow/pd.mk)
+  for {set level 0} {$level < $::env(PD_CTS_MEMORY_LEAD_LEVELS)} {incr level} {
+    set upper [net_driver $source_net]
+    if {$upper eq "NULL" || ![string match "clkbuf*" [$upper getName]]} {
+      break
+    }
+    set branch_driver $upper
+    set source_net [leaf_input_net $branch_driver]
+  }
 
   # Place the tap beside that buffer, and the memory buffer at the pins
   set tap [odb::dbInst_create $block $memory_buffer clkbuf_memory_tap_$count]
@@ -183,45 +193,78 @@ set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
 estimate_parasitics -placement
 
-# Give slow register branches a buffer of their own
+# Give slow register branches buffers of their own
 # Sign-off allows 60 ps at the clock pins of the registers at TT, and in run signoff-1
 # the extracted slew there was up to 1.25 times this stage's estimate at the slow
-# corner. Where a tree net's registers read over the target below, they move behind a
-# buffer at their centre, so that the net's long wire ends at one buffer input.
+# corner. Where a tree net's register clock pins (LEF USE CLOCK: flops, latches and
+# clock gates, not the tree's delay buffers) read over the target below, they are
+# split into groups of nearby pins, halving the longer side of the group's box until
+# its half-perimeter is at most PD_CTS_REGISTER_SPAN um, and each group moves behind a
+# buffer at its centre, so that the net's long wires end at buffer inputs. In signoff-2
+# one buffer at the centre of two clock gates and a delay buffer far apart left a gate
+# pin at 73.9 ps at TT.
+proc register_groups {pins span} {
+  # pins: list of {pin x y}
+  set min_x 1e9; set max_x -1e9; set min_y 1e9; set max_y -1e9
+  foreach item $pins {
+    lassign $item pin x y
+    set min_x [expr {min($min_x, $x)}]; set max_x [expr {max($max_x, $x)}]
+    set min_y [expr {min($min_y, $y)}]; set max_y [expr {max($max_y, $y)}]
+  }
+  if {[llength $pins] < 2 || ($max_x - $min_x) + ($max_y - $min_y) <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {($max_x - $min_x) >= ($max_y - $min_y) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [register_groups [lrange $sorted $half end] $span]]
+}
 set clock_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set split 0
+set split_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set registers {}
   set worst 0.0
-  set sum_x 0.0
-  set sum_y 0.0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match "clkbuf*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [[$inst getMaster] isBlock]} {
       continue
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
-    lappend registers $pin
-    set register_iterm $iterm
     set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    lappend registers [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
   }
   if {[llength $registers] == 0 || $worst <= $::env(PD_CTS_REGISTER_SLEW)} {
     continue
   }
-  set count [llength $registers]
-  insert_buffer -buffer_cell [$clock_buffer getName] -load_pins $registers \
-    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-    -buffer_name clkbuf_registers_$split -net_name clknet_registers_$split
-  [$register_iterm getNet] setSigType CLOCK
-  puts [format "cts: %d registers of %s at %.1f ps behind clkbuf_registers_%d" $count [$net getName] $worst $split]
-  incr split
+  set groups [register_groups $registers $::env(PD_CTS_REGISTER_SPAN)]
+  foreach group $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell [$clock_buffer getName] -load_pins $pins \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name clkbuf_registers_$split -net_name clknet_registers_$split
+    set new_net [[[$block findInst clkbuf_registers_$split] findITerm Y] getNet]
+    $new_net setSigType CLOCK
+    puts [format "cts: %d register clock pins of %s at %.1f ps behind clkbuf_registers_%d" $count [$net getName] $worst $split]
+    incr split
+  }
+  incr split_nets
 }
+puts "cts: $split register-branch buffers on $split_nets tree nets"
 if {$split > 0} {
   detailed_placement
   estimate_parasitics -placement

@@ -53,6 +53,16 @@ export PD_HOLD_MARGIN := 10
 # Slowest edge at a register clock pin, estimated at the slow corner, before its
 # registers get a buffer of their own (ps)
 export PD_CTS_REGISTER_SLEW := 45
+# Largest half-perimeter of a group of register clock pins behind one such buffer (um);
+# the tree's leaf clusters are 40 um across
+export PD_CTS_REGISTER_SPAN := 30
+# Tree levels above the driver of the nearest leaf's input net at which a memory's
+# clock branch is tapped. The syndrome-memory read paths bind setup (+4.9 ps in
+# signoff-1) and their global-route estimate was up to 96 ps optimistic (run
+# rc-calibration-2), while the paths into the memories had +191.6 ps of setup and
+# the memory's clock-to-output (218 ps at every corner) keeps its read paths' hold
+# far from binding. One level more clocks the memories one tree stage early.
+export PD_CTS_MEMORY_LEAD_LEVELS := 1
 
 # Routing settings
 # Global route keeps 45% of M2, 40% of M3 and 20% of M4 in reserve, and 10% of M5 to M7.
@@ -103,7 +113,8 @@ PD_PLACE_SETTINGS := PD_PLACE_DENSITY=$(PD_PLACE_DENSITY) PD_SCAN_CHAINS=$(PD_SC
 	PD_SCAN_ENABLE_BIN=$(PD_SCAN_ENABLE_BIN) PD_SCAN_ENABLE_LEAF=$(PD_SCAN_ENABLE_LEAF) \
 	PD_SIGNAL_LAYERS=$(PD_SIGNAL_LAYERS) PD_CLOCK_LAYERS=$(PD_CLOCK_LAYERS) PD_SDC=$(PD_SDC)
 PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIAMETER=$(PD_CTS_CLUSTER_DIAMETER) \
-	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN) PD_CTS_REGISTER_SLEW=$(PD_CTS_REGISTER_SLEW)
+	PD_HOLD_MARGIN=$(PD_HOLD_MARGIN) PD_CTS_REGISTER_SLEW=$(PD_CTS_REGISTER_SLEW) \
+	PD_CTS_REGISTER_SPAN=$(PD_CTS_REGISTER_SPAN) PD_CTS_MEMORY_LEAD_LEVELS=$(PD_CTS_MEMORY_LEAD_LEVELS)
 PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST_M3=$(PD_GRT_ADJUST_M3) \
 	PD_GRT_ADJUST_M4=$(PD_GRT_ADJUST_M4) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN)
 PD_DRT_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)

@@ -3,10 +3,8 @@
 set flow_dir [file dirname [info script]]
 source $::env(PD_TECH)/tech.tcl
 read_db $::env(PD_GRT_ODB)
-source $flow_dir/corners.tcl
-set ::clock_tree_built 1
-source $flow_dir/constraints.tcl
-source $::env(PD_TECH)/rc.tcl
+# The detailed router does not time, so no Liberty, constraints or RC are loaded:
+# the session's memory is the router's alone.
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
 if {![grt::have_routes]} {
   error "route: the database has no global routes"

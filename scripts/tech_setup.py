@@ -15,14 +15,18 @@ import sys
 # Each factor multiplies the kit's value of that layer (resistance, capacitance).
 # The wire estimates name a layer, or "kit" for the kit's averaged figure.
 # Change figures here only, and record the correlation run that gave them.
+# Capacitance factors from run rc-calibration-2 (least-squares fit of the extracted
+# capacitance of 3,598 nets against their routed length per layer, signoff-1's routed
+# database): M2 0.93, M3 0.94, M6 1.18; M7 takes M6's factor, having too little wire
+# on those nets to fit; M4 (1.03) and M5 (0.97) stay at 1.00, within the fit's spread.
 RC_CALIBRATION = {
     "M1": (1.00, 1.00),
-    "M2": (1.00, 1.00),
-    "M3": (1.00, 1.00),
+    "M2": (1.00, 0.93),
+    "M3": (1.00, 0.94),
     "M4": (1.00, 1.00),
     "M5": (1.00, 1.00),
-    "M6": (1.00, 1.00),
-    "M7": (1.00, 1.00),
+    "M6": (1.00, 1.18),
+    "M7": (1.00, 1.18),
     "M8": (1.00, 1.00),
     "M9": (1.00, 1.00),
 }
