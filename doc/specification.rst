@@ -887,22 +887,33 @@ macros. It is an H-tree of SLVT buffers (``BUFx4`` to ``BUFx24``) with sinks
 clustered 20 at a time within 40 um, and its wires are estimated on M5, the
 lowest clock layer with straps of its own. It is built over the registers
 first. Each macro is then clocked through two ``BUFx16f`` buffers of its own:
-a tap placed beside the buffer that drives the nearest leaf buffer's net, fed
-from that buffer's own input, and a buffer at the macro's clock pins. The
+a tap and a buffer at the macro's clock pins. The tap is placed beside the
+buffer one level above the one that drives the nearest leaf buffer's net, and
+fed from that buffer's own input (``PD_CTS_MEMORY_LEAD_LEVELS``, 1). The
 nearest leaf must lead back to ``clk`` through buffers alone, never behind a
-clock gate. A macro is so clocked with about the latency of the registers
-around it, and no net of the tree is stretched to reach it. In signoff-1 the
-macros hung one level lower and were clocked 30 to 55 ps after the mean
-register arrival at SS, which the memory read paths paid for (+4.9 ps on the
-worst), while the paths into the macros kept +191.6 ps of setup and +67.8 ps
-of hold (run closure-1).
+clock gate. No net of the tree is stretched to reach a macro. In signoff-1 the
+macros hung one level lower than the leaf and were clocked 30 to 55 ps after
+the mean register arrival at SS, which the memory read paths paid for (+4.9 ps
+on the worst), while the paths into the macros kept +191.6 ps of setup and
++67.8 ps of hold (run closure-1). In signoff-2 a tap beside the leaf's driver
+clocked them at the mean register arrival (354.8 ps at SS). The read paths
+still bind, and their global-route estimate is the most optimistic of the
+block (run rc-calibration-2), while the paths into the macros have setup to
+spare and the macro's clock-to-output (218 ps at every corner) keeps its read
+paths far from a hold miss. The tap therefore sits one level higher, and the
+macros are clocked a tree stage before the registers around them.
 
 A register clock pin may see at most 60 ps of slew at TT. After the tree is
-built, every tree net whose registers read over 45 ps at the slow corner on
-placement parasitics has those registers moved behind a ``BUFx16f`` at their
-centre, because the extracted slew was up to 1.25 times that estimate. On
-the extracted wires, the ECO stage gives every register clock pin still over
-55 ps at the slow corner a clock buffer beside it. The
+built, every tree net whose register clock pins (pins that the LEF marks as
+clock: flops, latches and clock gates, not the tree's own buffers) read over
+45 ps at the slow corner on placement parasitics has those pins split into
+groups, the longer side of a group's box halved until its half-perimeter is
+at most 30 um, and each group moved behind a ``BUFx16f`` at its centre,
+because the extracted slew was up to 1.25 times that estimate. In signoff-2
+one such buffer, placed at the centre of two clock gates and a delay buffer
+far apart, left a gate pin at 73.9 ps at TT. On the extracted wires, the ECO
+stage gives every register clock pin still over 55 ps at the slow corner a
+clock buffer beside it. The
 constraints are read again once the tree is built, so that the port budgets
 count from the mean register arrival, and setup and hold are then repaired at
 both corners. The clock of the port registers is checked for skew in
@@ -922,7 +933,8 @@ early stage: a change whose placement slack less the placement margin is
 negative will not close at sign-off without repair. The flow's own repairs
 aim at fixed margins (10 ps at the tree and at global route), not at this
 table, so that a run's repair effort does not depend on the last run's
-figures.
+figures. Slew and load repair at global route keeps 10% below the Liberty
+limits, as the ECO's repair on the extracted wires does.
 
 .. list-table:: Stage margins (ps)
    :header-rows: 1

@@ -251,12 +251,12 @@ Liberty, kohm/um and fF/um, and via resistance is in kohm.
    * - M2
      - 0.0462311
      - 0.184542
-     - 1.00, 1.00
+     - 1.00, 0.93
      - ``setRC.tcl``
    * - M3
      - 0.0363251
      - 0.153955
-     - 1.00, 1.00
+     - 1.00, 0.94
      - ``setRC.tcl``
    * - M4
      - 0.0203083
@@ -271,12 +271,12 @@ Liberty, kohm/um and fF/um, and via resistance is in kohm.
    * - M6
      - 0.0118619
      - 0.176146
-     - 1.00, 1.00
+     - 1.00, 1.18
      - ``setRC.tcl``
    * - M7
      - 0.0125311
      - 0.147030
-     - 1.00, 1.00
+     - 1.00, 1.18
      - ``setRC.tcl``
    * - M8
      - 0.00844656
@@ -301,17 +301,21 @@ that carry a clock tree. ``WIRE_ESTIMATE`` in the script holds that choice.
 
 The factors are the calibration against extraction, kept in
 ``RC_CALIBRATION`` in the script, and each multiplies the kit's value of its
-layer. They are all 1.00. The RC calibration record
-(``runs/rc-calibration.rst``) compared global route with the extracted layout
-of route-7 after its ECO, the database that run signoff-1 judged. Over the
-1,000 worst setup paths global-route delay differs by 1.61% on average and is
-0.86% longer, and wire length agrees within 5% on every layer. 47 paths are
-more than 20 ps optimistic at global route, 36 of them from syndrome-memory
-read data, against a limit of none. No factor on one layer corrects those
-paths without making the other 952 more pessimistic, so the factors stay at
-1.00 until the signed-off run gives the final calibration. To change a factor,
-edit ``RC_CALIBRATION`` only and name the correlation run that gave it in its
-record.
+layer; the C column above gives the kit's value before the factor. The first
+calibration (``runs/rc-calibration.rst``) compared two netlists and left all
+factors at 1.00. The second (``runs/rc-calibration-2.rst``) timed one netlist,
+the routed database of signoff-1 before its ECO, under its extraction and
+under its global-route estimate: mean difference 2.22%, 100 of the 1,000 worst
+setup paths more than 20 ps optimistic, 90 of them from syndrome-memory read
+data. A least-squares fit of the extracted capacitance of the 3,598 nets on
+those paths against their routed length per layer gave M2 0.93, M3 0.94, M4
+1.03, M5 0.97, M6 1.18 and M7 1.52 (too little M7 on those nets to fit). The
+set-up takes 0.93 on M2, 0.94 on M3 and 1.18 on M6 and M7 for capacitance,
+and leaves M4 and M5 at 1.00; with these factors the same comparison gave a
+mean of 1.49% and 76 paths over 20 ps. Resistance stays at the kit's values.
+The placement estimate (``set_wire_rc -signal``) is the kit's average and
+takes no factor. To change a factor, edit ``RC_CALIBRATION`` only and name
+the correlation run that gave it in its record.
 
 Corners
 -------

@@ -37,9 +37,12 @@ report_corner_slack
 report_tns -digits 1
 
 # Repair slew and load on the routed wires, then timing
+# The repair keeps the ECO's margins below the Liberty limits: in signoff-2 the ECO's
+# repair on the extracted wires, with those margins, found 493 slew and 18 load misses
+# that this repair without margins had left.
 # Legalizing may move a repeater of a net that crosses a data macro by more than the
 # default of 100 rows, so the limit is raised.
-repair_design
+repair_design -slew_margin $::env(PD_ECO_SLEW_MARGIN) -cap_margin $::env(PD_ECO_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_design.rpt
