@@ -5,9 +5,11 @@ tech-setup: the technology set-up from the kit
 The technology set-up in ``build/tech`` is handed to the next ASAP7 blocks,
 which take it unchanged, so it must hold nothing of ``scd``. This run made the
 set-up again from the kit alone and compared it with the set-up that the
-flow had written into ``build/tech`` and that run signoff-1 used. The
-checkout was at commit 66af2e7, where ``scripts/tech_setup.py`` is unchanged
-since 6d5057e. No RTL, constraint, flow script or setting of the repository
+flow had written into ``build/tech`` for run signoff-3. The checkout was at
+commit 7c01055, where ``scripts/tech_setup.py`` carries the capacitance
+factors of run rc-calibration-2 (commit ad87418). An earlier version of this
+record (commit b8dd17c) did the same for the set-up of signoff-1, whose
+factors were all 1.00, with the same result. No RTL, constraint, flow script or setting of the repository
 was read.
 
 Generation
@@ -26,7 +28,7 @@ its only input, under ``strace`` to list the files that it opened::
     tech_setup: LVT: 202 cells in Liberty, 212 in LEF
     tech_setup: scan twins: 18, flops without a twin: DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L ...
     tech_setup: dont-use: 267 cells from the kit's patterns *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*, ...
-    tech_setup: wrote .../out/tech.json tech.tcl tech.mk tracks.tcl rc.tcl (set-up 7180334dbcd82d1e)
+    tech_setup: wrote .../out/tech.json tech.tcl tech.mk tracks.tcl rc.tcl (set-up 38faa86ddfc4f54c)
 
 Apart from Python's own files, the script opened 24 files of the kit (the
 technology LEF, the three cell LEFs, the 15 slow-corner Liberty files,
@@ -56,7 +58,7 @@ Comparison
      - bytes
      - against ``build/tech``
    * - ``tech.json``
-     - 43,082
+     - 43,107
      - identical
    * - ``tech.tcl``
      - 34,073
@@ -68,11 +70,11 @@ Comparison
      - 1,222
      - identical
    * - ``rc.tcl``
-     - 1,086
+     - 1,087
      - identical
    * - ``inputs.sha256``
      - 12,726
-     - identical (89 lines, the script's digest f0e4e150... in both)
+     - identical (89 lines, the script's digest f44d986a... in both)
 
 Search for the block's names
 ============================
@@ -136,10 +138,11 @@ Result
 
 Choices in the script that came from this block's requirements, the signal
 layers M1 to M7 with M8 and M9 for power and the SLVT cap of 35%, are project
-rules that the next blocks share, and the set-up carries them as such. The RC
-factors are all 1.00, so ``rc.tcl`` holds the kit's own figures. When they
-are calibrated, the figures will come from a correlation run on this block's
-layout (``runs/rc-calibration.rst``), and that record will say so.
+rules that the next blocks share, and the set-up carries them as such. The
+capacitance factors of M2, M3, M6 and M7 (0.93, 0.94, 1.18, 1.18) are
+figures measured on this block's routed layout (run rc-calibration-2); they
+carry no name of the block, but a next block should check them with its own
+correlation before it relies on them.
 
 Not checked: the set-up was made once, with the kit as installed on this
 machine. Another installation of the kit, or the copy under ``$PDK_ROOT``,
