@@ -257,9 +257,11 @@ foreach net [$block getNets] {
     insert_buffer -buffer_cell [$clock_buffer getName] -load_pins $pins \
       -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
       -buffer_name clkbuf_registers_$split -net_name clknet_registers_$split
-    set new_net [[[$block findInst clkbuf_registers_$split] findITerm Y] getNet]
+    # insert_buffer may add a number to the names given, so the new net is found
+    # from a moved pin
+    set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     $new_net setSigType CLOCK
-    puts [format "cts: %d register clock pins of %s at %.1f ps behind clkbuf_registers_%d" $count [$net getName] $worst $split]
+    puts [format "cts: %d register clock pins of %s at %.1f ps behind a buffer on %s" $count [$net getName] $worst [$new_net getName]]
     incr split
   }
   incr split_nets
