@@ -185,16 +185,9 @@ foreach line [split [string trim [read [set channel [open $access_file]]]] "\n"]
 close $channel
 puts "eco: $changed nets to route again with the listed cells' nets"
 
-# Route the changed nets
+# Route the changed nets globally, and keep the guides for the detailed router
+# The detailed router runs in a session of its own (flow/eco_route.tcl), which holds no
+# Liberty or parasitics: in signoff-2 the router alone grew past the machine's memory.
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_eco.rpt
-if {$changed > 0} {
-  detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1
-}
-
-# Fill the rows again
-filler_placement [concat $::tech::fill_cells(LVT) $::tech::fill_cells(RVT) $::tech::fill_cells(SLVT)]
-global_connect
-check_placement -verbose
-
-write_db $::env(PD_ECO_ODB)
-puts "eco: wrote $::env(PD_ECO_ODB)"
+write_db $::env(PD_ECO_REPAIR_ODB)
+puts "eco: wrote $::env(PD_ECO_REPAIR_ODB)"

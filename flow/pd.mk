@@ -22,6 +22,7 @@ export PD_GRT_ODB := $(PD_DIR)/5_1_grt.odb
 export PD_DRT_ODB := $(PD_DIR)/5_2_drt.odb
 export PD_ROUTE_ODB := $(PD_DIR)/5_2_route.odb
 export PD_ROUTE_SPEF := $(PD_WORK)/route.spef
+export PD_ECO_REPAIR_ODB := $(PD_DIR)/5_3_eco_repair.odb
 export PD_ECO_ODB := $(PD_DIR)/5_3_eco.odb
 export PD_FINAL_ODB := $(PD_DIR)/final.odb
 export PD_FINAL_DEF := $(PD_DIR)/final.def
@@ -130,7 +131,7 @@ PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
 PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
-PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
+PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard $(PD_KIT)/gds/*.gds)
 
@@ -215,7 +216,8 @@ $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)
 
 $(PD_ECO_ODB): $(PD_WORK)/eco.sha256
 	$(call pd_stage,eco_extract)
-	$(call pd_stage,eco,$(PD_ROUTE_THREADS))
+	$(call pd_stage,eco)
+	$(call pd_stage,eco_route,$(PD_ROUTE_THREADS))
 
 $(PD_WORK)/finish.sha256: FORCE $(PD_ECO_ODB)
 	$(call pd_stamp,$(PD_FINISH_INPUTS),)
