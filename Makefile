@@ -66,11 +66,12 @@ correlate: finish
 	if [ $$status -ne 0 ]; then echo "correlate: FAIL"; fi; \
 	exit $$status
 
-# Full sign-off from the committed files to GDS
+# Full sign-off from the committed files to GDS, with the hand-off views
 # Every check runs, also after another has failed, and the target fails if any of them
-# failed. With -j they run side by side.
-signoff: gds views
-	$(MAKE) --no-print-directory -k signoff-run check-layout scan-shift xprop correlate
+# failed. With -j they run side by side; the sign-off command reads no view, so the
+# views are written beside the checks.
+signoff: gds
+	$(MAKE) --no-print-directory -k views signoff-run check-layout scan-shift xprop correlate
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
