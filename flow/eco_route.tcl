@@ -21,8 +21,37 @@ puts "eco_route: $unrouted signal nets without wires"
 
 # Route them; on a routed database the router's first iterations take only the nets
 # without wires, and the later ones repair the markers
+# A pin whose net kept its wires can lose its access point to the new cells beside it,
+# and the router then stops with DRT-1231 (three times in signoff-2). The nets of that
+# pin's cell then lose their wires too, and the route starts again, at most four times;
+# every such cell is listed, for flow/eco_access.txt.
+proc free_cell_nets {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_route: DRT-1231 names $name, which is no instance"
+  }
+  set freed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL SCAN RESET} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  return $freed
+}
 if {$unrouted > 0} {
-  detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt \
+                   -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> cell pin]} {
+      error "eco_route: detailed routing failed on attempt $attempt: $message"
+    }
+    set freed [free_cell_nets $block $cell]
+    puts "eco_route: attempt $attempt stopped with DRT-1231 on $cell/$pin; $freed nets of that cell lose their wires"
+  }
 }
 
 # Fill the rows again
