@@ -46,7 +46,17 @@ if {$unrouted > 0} {
                    -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1} message]} {
       break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> cell pin]} {
+    # The error carries only its code; the message with the pin is in the stage's log.
+    set cell ""
+    if {[string match "*DRT-1231*" $message]} {
+      flush stdout
+      set channel [open $::env(PD_WORK)/eco_route.log]
+      foreach line [split [read $channel] "\n"] {
+        regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> cell pin
+      }
+      close $channel
+    }
+    if {$attempt >= 4 || $cell eq ""} {
       error "eco_route: detailed routing failed on attempt $attempt: $message"
     }
     set freed [free_cell_nets $block $cell]

@@ -163,12 +163,14 @@ define pd_stamp
 endef
 
 # Run one stage, keeping its log and showing the end of it on failure
+# The third argument names errors that the stage's script catches and recovers from;
+# an error it does not recover from still stops the script.
 define pd_stage
 	@mkdir -p $(PD_DIR) $(PD_WORK)
 	@echo "pd: $(1) from $(PD_NETLIST)"
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(or $(2),$(PD_THREADS)) -exit flow/$(1).tcl > $(PD_WORK)/$(1).log 2>&1 \
 		|| { tail -30 $(PD_WORK)/$(1).log; exit 1; }
-	@if grep -q "^\[ERROR" $(PD_WORK)/$(1).log; then grep "^\[ERROR" $(PD_WORK)/$(1).log; exit 1; fi
+	@if grep "^\[ERROR" $(PD_WORK)/$(1).log | grep -v -E "$(or $(3),^$$)"; then exit 1; fi
 	@grep "^$(1):" $(PD_WORK)/$(1).log
 endef
 
@@ -217,7 +219,7 @@ $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)
 $(PD_ECO_ODB): $(PD_WORK)/eco.sha256
 	$(call pd_stage,eco_extract)
 	$(call pd_stage,eco)
-	$(call pd_stage,eco_route,$(PD_ROUTE_THREADS))
+	$(call pd_stage,eco_route,$(PD_ROUTE_THREADS),DRT-1231)
 
 $(PD_WORK)/finish.sha256: FORCE $(PD_ECO_ODB)
 	$(call pd_stamp,$(PD_FINISH_INPUTS),)

@@ -1,0 +1,59 @@
+=====================================================
+signoff-3: full run from an empty build folder
+=====================================================
+
+The flow ran from an empty build folder (``build`` linked to a new folder
+under ``/var/cache``) in the checkout of ``main``, starting at commit
+ad87418 with synthesis, and took each later stage at the commit named in the
+table; every stage reran by the content of its inputs. The run carries the
+fixes of signoff-2 (runs/signoff-2.rst) and these changes, each justified by
+signoff-2's or signoff-1's data:
+
+- the fitted capacitance factors of run rc-calibration-2 in the technology
+  set-up (M2 0.93, M3 0.94, M6 and M7 1.18);
+- the memories' clock taps one tree level higher, so that the syndrome
+  memories, whose read paths bind setup, are clocked a stage before the
+  registers around them;
+- register-branch buffers for groups of register clock pins within 30 um,
+  counting LEF clock pins only;
+- slew and load repair at global route with the ECO's 10% margins;
+- the detailed router in sessions without Liberty or parasitics, and the
+  ECO's detailed routing in a stage of its own that frees the nets of a cell
+  named by DRT-1231 and starts again.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - commit
+     - result
+     - time
+   * - synthesis, floorplan, placement
+     - ad87418
+     - 137,404 cells after synthesis; placement WNS +1.0 ps at SS,
+       39,133 um2 (51%); ``make check-floorplan`` and ``make early`` pass
+     - 10 min
+   * - clock tree
+     - 5f9bb8b
+     - 18 memory taps one level above the leaves' drivers: memories clocked
+       at 322.7 to 345.8 ps at SS against 354.8 ps in signoff-2; 8
+       register-branch buffers on 6 tree nets (51.5 to 76.2 ps estimated at
+       SS); setup +10.1 ps SS, hold +10.0 ps FF; 5,115 hold buffers;
+       39,953 um2
+     - 6 min
+   * - global route
+     - 5f9bb8b
+     - no overflow; before repair setup -140.1 ps at SS with the calibrated
+       layer figures; 1,227 buffers and 149 resizes from the slew and load
+       repair with 10% margins (608 slew and 41 load misses); setup
+       +10.3 ps SS, hold +9.2 ps FF after repair (1,394 hold endpoints);
+       23 pins over the slew limit at the end of the stage, behind the hold
+       buffers; 40,258 um2 (53%)
+     - 64 min, 40 of them in single-threaded hold repair
+   * - detailed route
+     - 02977a7
+     - DRT_RESULT
+     - DRT_TIME
