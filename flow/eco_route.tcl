@@ -8,8 +8,33 @@ if {![grt::have_routes]} {
   error "eco_route: the database has no global routes"
 }
 
-# Count the signal nets that lost their wires in the ECO
 set block [ord::get_db_block]
+
+# Take the wires off every scan-enable net
+# Where a kept wire ends on a pin, the router requires an access point of that
+# instance's pin there, and the SE pins of SDFHx1 have few: in signoff-3 three
+# successive attempts stopped with DRT-1231, each ten to twenty minutes in, on the SE
+# pin of a different scan flop whose nets and neighbours the ECO had not changed
+# (sched.flipq.update_credit[14], banks[11].synbank.ram_wmask[27],
+# egress.egr_tile_ptr[1]); signoff-2 had stopped on two others. All scan-enable
+# nets are therefore routed again from their leaf buffers, so that no kept wire ends
+# on an SE pin.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL SCAN} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match "SDFH*" [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      break
+    }
+  }
+}
+puts "eco_route: $freed scan-enable nets lose their wires"
+
+# Count the signal nets without wires
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] eq "NULL" \

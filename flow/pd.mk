@@ -131,11 +131,12 @@ PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
 PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
-PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
-PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
+PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
+PD_ECO_ROUTE_INPUTS := flow/eco_route.tcl $(PD_WORK)/eco.sha256 $(PD_TECH)/tech.tcl
+PD_FINISH_INPUTS := flow/finish.tcl $(PD_WORK)/eco_route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_GDS_INPUTS := $(PD_WORK)/finish.sha256 $(PD_KIT)/KLayout/asap7.lyt $(wildcard $(PD_KIT)/gds/*.gds)
 
-.PHONY: floorplan place cts grt drt route eco finish gds views FORCE
+.PHONY: floorplan place cts grt drt route eco eco-repair finish gds views FORCE
 
 floorplan: $(PD_FLOORPLAN_ODB)
 
@@ -150,6 +151,8 @@ drt: $(PD_DRT_ODB)
 route: $(PD_ROUTE_ODB)
 
 eco: $(PD_ECO_ODB)
+
+eco-repair: $(PD_ECO_REPAIR_ODB)
 
 finish: $(PD_FINAL_ODB)
 
@@ -216,9 +219,15 @@ $(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
 $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)
 	$(call pd_stamp,$(PD_ECO_INPUTS),$(PD_ECO_SETTINGS))
 
-$(PD_ECO_ODB): $(PD_WORK)/eco.sha256
+$(PD_ECO_REPAIR_ODB): $(PD_WORK)/eco.sha256
 	$(call pd_stage,eco_extract)
 	$(call pd_stage,eco)
+
+# Route the nets that the ECO changed, in a stage of its own
+$(PD_WORK)/eco_route.sha256: FORCE $(PD_ECO_REPAIR_ODB)
+	$(call pd_stamp,$(PD_ECO_ROUTE_INPUTS),PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER))
+
+$(PD_ECO_ODB): $(PD_WORK)/eco_route.sha256
 	$(call pd_stage,eco_route,$(PD_ROUTE_THREADS),DRT-1231)
 
 $(PD_WORK)/finish.sha256: FORCE $(PD_ECO_ODB)
