@@ -71,21 +71,29 @@ if {$unrouted > 0} {
                    -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1} message]} {
       break
     }
-    # The error carries only its code; the message with the pin is in the stage's log.
-    set cell ""
+    # The error carries only its code; the messages with the pins are in the stage's
+    # log, and every pin named since this attempt began is taken.
+    set cells {}
     if {[string match "*DRT-1231*" $message]} {
       flush stdout
       set channel [open $::env(PD_WORK)/eco_route.log]
-      foreach line [split [read $channel] "\n"] {
-        regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> cell pin
-      }
+      set lines [split [read $channel] "\n"]
       close $channel
+      set starts [lsearch -all $lines "*Start 0th optimization iteration*"]
+      set start [expr {[llength $starts] > 0 ? [lindex $starts end] : 0}]
+      foreach line [lrange $lines $start end] {
+        if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> cell pin]} {
+          lappend cells $cell
+        }
+      }
     }
-    if {$attempt >= 4 || $cell eq ""} {
+    if {$attempt >= 4 || [llength $cells] == 0} {
       error "eco_route: detailed routing failed on attempt $attempt: $message"
     }
-    set freed [free_cell_nets $block $cell]
-    puts "eco_route: attempt $attempt stopped with DRT-1231 on $cell/$pin; $freed nets of that cell lose their wires"
+    foreach cell [lsort -unique $cells] {
+      set freed [free_cell_nets $block $cell]
+      puts "eco_route: attempt $attempt stopped with DRT-1231 on $cell; $freed nets of that cell lose their wires"
+    }
   }
 }
 

@@ -55,5 +55,23 @@ Stages
      - 64 min, 40 of them in single-threaded hold repair
    * - detailed route
      - 02977a7
-     - DRT_RESULT
-     - DRT_TIME
+     - 38,502, 8,401, 6,741, 196, 7 and 0 violations after iterations 0
+       to 5 at 12 threads; peak 47.9 GB resident (the router's own
+       figure) with up to 6 GB in swap
+     - 92 min
+   * - antenna check, fill, extraction
+     - 02977a7
+     - no antenna rule in the kit's LEF, so nothing to repair; extracted at
+       SS before the ECO: setup -28.1 ps (signoff-2: -61.9 ps), TNS
+       -525.1 ps, hold -2.0 ps at FF
+     - 10 min
+   * - ECO repair
+     - 02977a7
+     - no register clock pin over 55 ps at SS, so no clock buffer; 333
+       buffers and 20 resizes repaired 262 slew and 3 load misses (with
+       10% margins); 27 resizes brought setup from -28.1 to +5.0 ps at SS
+       (46 endpoints), 25 hold buffers hold from -28.6 to +5.0 ps (90
+       endpoints); 453 cells legalized with every other cell locked; 826
+       nets changed, 375 more nets of scan flops on changed enable nets and
+       8 of the listed cells: 1,209 nets to route
+     - 8 min
