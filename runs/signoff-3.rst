@@ -75,3 +75,46 @@ Stages
        nets changed, 375 more nets of scan flops on changed enable nets and
        8 of the listed cells: 1,209 nets to route
      - 8 min
+   * - ECO routing, attempts 1 to 3
+     - 513d19e
+     - 1,299 signal nets without wires; each attempt stopped with DRT-1231
+       on the SE pin of a scan flop, 10 to 20 minutes into the router's
+       first iteration: ``sched.flipq.update_credit[14]``, then
+       ``banks[11].synbank.ram_wmask[27]`` and
+       ``egress.egr_tile_ptr[1]`` together, then
+       ``egress.egr_tile_ptr[1]`` again (the second attempt freed only the
+       last pin named); the stage freed the named cell's nets and started
+       again, and was stopped after the third
+     - 45 min
+   * - ECO, second run
+     - b91bc81
+     - ECO_RESULT
+     - ECO_TIME
+
+ECO routing and DRT-1231
+========================
+
+The three flops named by DRT-1231 are ``SDFHx1`` scan flops whose nets all
+kept their wires and whose neighbours in the row are cells of the original
+placement: the ECO had changed neither them nor anything beside them (own
+OpenROAD query on ``5_3_eco_repair.odb``). The router's pin access found an
+access point for every pin (``#stdCellPinNoAp = 0``), so the pins lack one
+only where a worker starts from a kept wire that ends on the pin. Freeing
+the named cell's nets cleared each pin, but every attempt met a new one, at
+10 to 20 minutes an attempt. The stage now takes the wires off every
+scan-enable net before it routes (the SE pins of ``SDFHx1`` have few access
+points, and all five pins named in signoff-2 and signoff-3 were SE pins),
+and still frees the cells of any further DRT-1231 pin, at most four times.
+
+Router memory
+=============
+
+Detailed routing read 4.5 GB before its first iteration and 22 GB at 10% of
+it, 37.6 GB at 20% and a peak of 47.9 GB; without Liberty and parasitics in
+the session, the peak is the same as signoff-2's (47.8 GB), so the timing
+data was not the cause. A trial with glibc's ``MALLOC_ARENA_MAX=4`` (own
+run on ``5_1_grt.odb`` at 12 threads, stopped after 14 minutes) took 10.3
+minutes for pin access against 4.1 minutes without it and had not reached
+the first iteration, so the allocator setting was not adopted. The router
+still needs swap on this 47 GB machine at 12 threads; earlier runs found the
+same peak at 8 and 14 threads (route-1, route-3).

@@ -8,51 +8,55 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 1.0 GHz, with six `fakeram7_256x256` data macros and twelve
 `fakeregfile_64x64` syndrome macros.
 
-![placement of run signoff-2: data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/placed.png)
+![placement of runs signoff-2 and signoff-3 (the same placement): data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/placed.png)
 
 The design is **not signed off**. The RTL is frozen, and so is the outline:
 core 390.960 x 194.400 um, die 395.280 x 198.720 um (78,550 um2). The first
-full `make signoff` (run signoff-1, commit 0830483) gave SIGNOFF FAIL with
-four failing checks: ir, slack (hold in the mode `shift`), clocks
-(clock-pin slew) and electrical. Each was diagnosed on that run's data
-(runs/closure-1.rst), and all the fixes went into a second full run
-(signoff-2, commits 3d976d0 to ea447a6). That run has reached detailed
-routing with no violation; its ECO stopped three times on a router error
-(DRT-1231, a scan flop's enable pin without access); the fourth attempt
-passed the point where the others stopped and was still routing when the
-session ended, so signoff-2 has no sign-off verdict, and `signoff/pending` still lists signoff-1's figures, with the
-measurements that signoff-2 has made so far beside them.
+full `make signoff` (run signoff-1, commit 0830483) gave SIGNOFF FAIL on four
+checks: ir, slack (hold in the mode `shift`), clocks (clock-pin slew) and
+electrical. Each was diagnosed on that run's data (runs/closure-1.rst), and
+the fixes were built in signoff-2, whose ECO stopped on a router error. Run
+signoff-3 (runs/signoff-3.rst) rebuilt everything from an empty build folder
+with those fixes and the calibrated layer capacitances. The sign-off command,
+run on its routed database before the ECO (`--only power,ir,clocks,slack,electrical`),
+passes **ir** (1.46% VDD, 1.32% VSS, limit 2%) and **clocks** (41.9 ps
+clock-pin slew at TT, limit 60 ps), finds no shift-mode hold miss of the
+kind that signoff-1 had, and misses setup by 28.1 ps, hold by 2.0 ps and the
+slew limit at 229 pins, all of which the ECO stage repairs on the same
+extraction. STATUS_FINAL
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`. signoff-1 is the
-sign-off command's run on the final database of route-7, with its own
-extraction (runs/signoff-1.rst); signoff-2 figures are from the flow's own
-stages and analyses of that run (runs/signoff-2.rst). Timing of the macros
-rests on their typical-only views, so paths through them are estimates.
+Figures name their runs (`runs/runs.rst`). signoff-1 is the sign-off
+command's full run on route-7 (runs/signoff-1.rst). signoff-3 figures marked
+"pre-ECO" are the sign-off command's own, on signoff-3's routed database
+before the ECO (`build/scd/5_2_route.odb`); the others are the flow's
+(runs/signoff-3.rst). Timing of the macros rests on their typical-only views,
+so paths through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | setup met in both modes at every corner, WNS +4.9 ps at SS (signoff-1); +6.9 ps at SS after the ECO's repair on the flow's extraction (signoff-2) | signoff-1, signoff-2 |
-| hold | met | `func`: +0.3 ps at FF (signoff-1); `shift`: missed at 44 endpoints by up to 250 ps in signoff-1, none missed (+17.5 ps at SS) on signoff-2's routed database before the ECO | signoff-1, signoff-2 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | signoff-1: setup met in both modes, WNS +4.9 ps at SS; signoff-3 pre-ECO: -28.1 ps at SS in func (43 endpoints), +35.4 ps in shift; +5.0 ps after the ECO's repair on the flow's extraction, which gave the same -28.1 ps before it | signoff-1, signoff-3 |
+| hold | met | signoff-1: func +0.3 ps at FF, shift missed at 44 endpoints by up to 250.2 ps; signoff-3 pre-ECO: -2.0 ps at FF at 7 functional endpoints in both modes, no miss on the configuration crossings in shift; +5.0 ps after the ECO's repair | signoff-1, signoff-3 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
 | slices | 2 to 4 | 3 | bench (CAP register) |
 | instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 152,025 logic cells routed | signoff-1, route-7 |
-| utilization | 53% | 52.99% at the frozen outline, 53% after global route (40,189 um2) | signoff-2 |
+| utilization | 53% | 52.99% at the frozen outline, 53% after global route (40,258 um2) | signoff-3 |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
 | SLVT share | at most 35% | 10.6% of logic cells (16,048 of 152,025) | route-7, `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations (signoff-2 detailed route), DRC and LVS clean (signoff-1) | signoff-1, signoff-2 |
-| slew and capacitance | Liberty limits | signoff-1: 890 pins over the 320 ps slew limit at SS, 2 to 3 over capacitance, 18 ports without a buffer; signoff-2: every read port buffered, and the ECO repaired 493 slew and 18 capacitance misses on the extracted wires | signoff-1, signoff-2 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | signoff-1: 110.5 ps at 26 pins, port skew 26.9 ps at SS; signoff-2 routed before the ECO: 73.9 ps at 1 pin | signoff-1, signoff-2 |
-| power | | 180.9 mW at SS on the bench's workload, 128.1 mW of it in the memories | signoff-1 |
-| static IR drop | 2% per rail | signoff-1: 15.3% on VDD, 13.5% on VSS; new grid and bump map: 1.46% and 1.32% on signoff-1's database and power, 1.44% and 1.30% on signoff-2's placement | signoff-1, closure-1 |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing (signoff-3), DRC and LVS clean (signoff-1) | signoff-1, signoff-3 |
+| slew and capacitance | Liberty limits | signoff-1: 890 pins over the slew limit at SS, 18 ports without a buffer; signoff-3 pre-ECO: 229 pins over at SS (worst 453 ps), 5 at TT, 6 at FF, one output 0.09 fF over at FF, every port buffered; the ECO repaired 262 slew and 3 load misses on the extracted wires | signoff-1, signoff-3 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | signoff-1: 110.5 ps at 26 pins; signoff-3 pre-ECO: 41.9 ps at TT, port skew 28.9 ps at SS, **pass** | signoff-1, signoff-3 |
+| power | | 181.6 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-3 pre-ECO |
+| static IR drop | 2% per rail | signoff-1: 15.3% VDD, 13.5% VSS; signoff-3 pre-ECO: 1.46% VDD (9.2 mV at syndrome memory `banks[2]`), 1.32% VSS, **pass** | signoff-1, signoff-3 |
 | scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the routed netlist | signoff-1, `make scan-shift` |
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-1 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | one netlist under two parasitics: mean 2.22%, 100 paths over 20 ps (90 from syndrome-memory reads); 1.49% and 76 with the fitted layer factors | rc-calibration-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (ir, slack, clocks, electrical) in signoff-1; signoff-2 not yet signed | signoff-1 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | RC_ROW | RC_RUN |
+| stage margins | no endpoint over 15 ps optimistic with the margin | STAGE_ROW | STAGE_RUN |
+| sign-off | SIGNOFF PASS | signoff-1: SIGNOFF FAIL (ir, slack, clocks, electrical); signoff-3: no full run; pre-ECO subset passes power, ir and clocks | signoff-1, signoff-3 |
 
 ## Closed and open
 
@@ -60,50 +64,23 @@ Closed: specification, interface, design-review table and verification guide;
 full-size RTL with unit benches, frozen; the self-checking top-level bench
 with a bit-exact model, 12 runs passing, coverage and mutants above their bars
 and in CI, and a BER sweep outside CI (`make ber-sweep`); technology set-up
-with its guide and a record that it holds nothing of the block; synthesis and
-constraints by mode; floorplan, macro and pin placement, power grid, scan,
-placement, clock tree, global and detailed routing, antenna check, fill, ECO,
-final database, GDS and the hand-off views with their load checks and the pin
-order as scripted stages; the integration notes; `scripts/check_floorplan.tcl`,
+with its guide and a record that it holds nothing of the block, now with
+calibrated layer capacitances; synthesis and constraints by mode; floorplan,
+macro and pin placement, power grid, scan, placement, clock tree, global and
+detailed routing, antenna check, fill, ECO, final database, GDS and the
+hand-off views with their load checks and the pin order as scripted stages;
+the integration notes; `scripts/check_floorplan.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/xprop_sim.sh` and
-`tb/unit/run_tables.sh`, each seen to fail on a damaged input; the diagnosis
-of every class that signoff-1 failed (runs/closure-1.rst), with fixes in the
-flow: a power grid and bump map derived in the specification, the shift-mode
-bounds on the configuration crossings, scan_in hold in the flow, the memory
-clock taps, register-branch buffers, port buffers, a scan-enable tree, and
-slew and load repair in the ECO.
+`tb/unit/run_tables.sh`, each seen to fail on a damaged input. Of the four
+classes that signoff-1 failed, the sign-off command passes **ir** and
+**clocks** on signoff-3's routed database, and the shift-mode hold misses
+are gone there; the power grid and bump map are derived in the
+specification, the shift-mode bounds on the configuration crossings have
+their reasons, and the clock tree taps the memories one level early and
+buffers slow register groups.
 
 Open (each failing sign-off item has its row in `signoff/pending`):
-- signoff-2 has no sign-off verdict: its ECO stopped three times with
-  DRT-1231 on the enable pins of scan flops (`egress.tile[148]/SE`, then
-  `colsyn.acc[16]/SE`) whose nets its slew repair had rebuffered. The ECO
-  now takes the wires off the other nets of every such flop as well. The
-  four classes that failed in signoff-1 are therefore still listed with
-  signoff-1's figures.
-- One register clock pin reads 73.9 ps at TT on signoff-2's routed database:
-  the buffer of a register branch was placed at the centre of its loads, which
-  counted a delay buffer of the tree and two clock gates far apart. The ECO
-  now gives such pins a clock buffer beside them (tried on that database, it
-  buffered the two pins over 55 ps at SS), but no ECO with it has finished.
-- `make correlate` fails on the memory read paths (runs/rc-calibration-2.rst).
-  The fitted layer factors (M2 0.93, M3 0.94, M6 and M7 1.18) are not yet in
-  the technology set-up, because signoff-2 had been placed when they were
-  found. The stage-margin table (placement 251, clock tree 82, global route
-  58 ps) comes from signoff-1.
-- Detailed routing does not fit this 47 GB machine: it grew to 48.8 GB
-  resident with up to 20 GB in swap in signoff-2, at 12 threads, and took
-  74 minutes; the ECO's incremental routing is as large.
-- The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
-  which the chip's floorplan must give at least.
-- The instance count is near three times the first estimate of 48,000 (see
-  the specification's Sizing section).
-- The ingress write request to the data ports is registered at the ingress only,
-  with the grant returned in the same cycle, against the plan's register at both
-  ends of a long wire. Placement meets timing with it.
-- The worst latency reaches 3,050 cycles at an input BER of 1.44e-3, close to
-  the bound of 3,076, and exceeds it once the line is throttled (run
-  ber-sweep).
-- Release 1.0 has not been made.
+OPEN_LIST
 
 ## Layout of the repository
 
@@ -132,7 +109,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make place            # floorplan, power grid, scan and placement to build/scd/3_place.odb
     make cts grt          # clock tree, global routing with repair
     make drt route        # detailed routing; antenna check and repair, fill
-    make eco              # extraction, timing repair and rerouting of the changed nets
+    make eco-repair       # extraction and timing repair of the routed database
+    make eco              # then detailed routing of the nets that the repair changed
     make finish gds       # final database, netlist, DEF, SPEF and GDS
     make views            # hand-off views in build/scd/views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode
     make pin-order        # doc/pin_order.rst from the final database (PIN_ORDER_SOURCE names its run)
@@ -140,12 +118,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make unit             # unit benches of the blocks
     make ber-sweep        # credit waits of the bench against input BER (runs/ber-sweep.rst)
     make -j3 test         # what CI runs (the test command)
-    make -j4 signoff      # everything to GDS and the views, then every sign-off check and own script
+    make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`make -j3 test` took about 17 minutes from a clean clone of commit 0830483
-with the Makefile and `scripts/check_floorplan.tcl` of commit 23aa267
-on this machine, with an empty build folder and an empty HOME, and passed;
+`.ci/run`, which runs `make -j3 test`, took 16.6 minutes from a clean clone
+of commit 02977a7 on this machine, with an empty build folder and HOME unset,
+and passed;
 it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
 four-state checks, the flow through placement, `signoff run --early` on the
