@@ -3,8 +3,10 @@ Polmont-SCD integration notes
 =============================
 
 Figures on this page come from run signoff-1, the sign-off run on commit
-0830483 (``runs/signoff-1.rst``), unless another run is named. The block is
-not signed off yet. Its open items are listed at the end.
+0830483 (``runs/signoff-1.rst``), unless another run is named. Figures of run
+signoff-3 (``runs/signoff-3.rst``) are the sign-off command's, on that run's
+routed database before its ECO, which changed no clock buffer and no supply
+wire. The block is not signed off yet. Its open items are listed at the end.
 
 
 The block
@@ -173,7 +175,7 @@ mean arrival of all registers of that clock, with the sign-off command's
 the layout at hand, so the block's own insertion delay is charged to neither
 side.
 
-.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-1 (ps)
+.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-3 (ps)
    :header-rows: 1
 
    * - Clock
@@ -181,22 +183,22 @@ side.
      - TT
      - FF
    * - ``clk``
-     - 353.4
-     - 284.1
-     - 250.0
+     - 333.9
+     - 265.8
+     - 231.7
    * - ``pclk``
-     - 63.7
-     - 50.4
-     - 43.5
+     - 64.4
+     - 51.0
+     - 44.0
 
 At the top level, add the mean arrival to the time at which your clock edge
 reaches the block's clock pin. At SS an ingress input can therefore reach its
-pin up to 353.4 + 650 = 1,003.4 ps after the launching ``clk`` edge reaches
+pin up to 333.9 + 650 = 983.9 ps after the launching ``clk`` edge reaches
 the ``clk`` pin. The minimum of 0 means that an input must hold its value
 until the edge reaches the block's registers on average, and that an output
 holds its value until then. The registers at the ports lie close to the mean,
-within 26.9 ps of it on ``clk`` (limit 50 ps) and 2.6 ps on ``pclk`` at SS
-(run signoff-1).
+within 28.9 ps of it on ``clk`` (limit 50 ps) and 2.9 ps on ``pclk`` at SS
+(run signoff-3; 26.9 and 2.6 ps in signoff-1).
 
 
 Power
@@ -220,8 +222,9 @@ top. The figure uses the cell power of the sustained workload and, for the
 memories, the power of their Liberty models (5.4 mW of clock-pin energy for
 each syndrome memory, 2.7 mW for each data memory) plus the specification's
 assumption of 1.5 mW for each syndrome memory and 4 mW for each data memory.
-In run signoff-1 the block drew 180.9 mW at SS, 128.1 mW of it in the
-memories. The current is not uniform: the twelve syndrome memories along the
+In run signoff-3 the block drew 181.6 mW at SS, 127.6 mW of it in the
+memories (180.9 and 128.1 mW in signoff-1), and the drop was 1.46% on VDD
+(9.2 mV, at syndrome memory ``banks[2]``) and 1.32% on VSS. The current is not uniform: the twelve syndrome memories along the
 south edge draw about 131 mA of the 287 mA a rail.
 
 Scan

@@ -927,7 +927,8 @@ own slack less a margin. The margin of a stage is its worst optimism over the
 1,000 worst routed endpoints, less the 15 ps that the specification allows,
 so that with it no endpoint is more than 15 ps optimistic. ``make correlate``
 measures the optimism of the placed, clock-tree and global-route databases
-against the final database, and fails when an endpoint is more optimistic
+against the final database (or another routed, extracted database that
+``PD_FINAL_ODB`` and ``PD_FINAL_SPEF`` name), and fails when an endpoint is more optimistic
 than its stage's margin allows. You use the table to judge a change at an
 early stage: a change whose placement slack less the placement margin is
 negative will not close at sign-off without repair. The flow's own repairs
@@ -936,21 +937,35 @@ table, so that a run's repair effort does not depend on the last run's
 figures. Slew and load repair at global route keeps 10% below the Liberty
 limits, as the ECO's repair on the extracted wires does.
 
+The margins are the envelope of two runs. In signoff-1 the optimism was
+measured against the final database; in signoff-3 against the routed,
+extracted database before the ECO (``5_2_route.odb`` with the flow's
+extraction), whose netlist is that of global route, so that the ECO's own
+repair does not count as optimism. On signoff-3 the margins of signoff-1
+held at global route (worst +48.9 ps, none over 15 ps with 58) and fell
+short by 5.0 ps at placement and 2.4 ps at the clock tree (14 and 6
+endpoints over), so those two margins rose to signoff-3's figures. No run
+has yet checked the envelope.
+
 .. list-table:: Stage margins (ps)
    :header-rows: 1
 
    * - stage
      - margin
-     - from
+     - signoff-1 worst optimism
+     - signoff-3 worst optimism (mean)
    * - placement
-     - 251
-     - signoff-1, worst +265.4 ps at ``ingress.pin_data[9]``
+     - 256
+     - +265.4 ps at ``ingress.pin_data[9]``
+     - +271.0 ps at ``ingress.pin_data[52]`` (+47.3)
    * - clock tree
-     - 82
-     - signoff-1, worst +96.3 ps at ``colsyn.eng_done``
+     - 85
+     - +96.3 ps at ``colsyn.eng_done``
+     - +99.4 ps at ``sched.dispatch.entry_nonzero[47]`` (+13.9)
    * - global route
      - 58
-     - signoff-1, worst +72.5 ps at ``colsyn.eng_done``
+     - +72.5 ps at ``colsyn.eng_done``
+     - +48.9 ps at ``sched.dispatch.entry_nonzero[33]`` (-1.2)
 
 Scan
 ====

@@ -291,6 +291,15 @@ route.
      - \-
      - \-
      - 100 of 1,000 paths over 20 ps optimistic
+   * - signoff-3
+     - ad87418 to b91bc81
+     - ECO routing (sign-off run on the routed database before the ECO)
+     - +10.3 grt, -28.1 extracted and sign-off, +5.0 after the ECO's repair
+     - -0.5 extracted, 0 after the ECO's repair
+     - +9.2 grt FF, -2.0 sign-off FF, +5.0 after repair
+     - 0
+     - 0 router violations (detailed route)
+     - 40,258 (53%) at global route
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -303,8 +312,8 @@ the frozen RTL, and place-5 and later the frozen outline (core 390.960 x
 194.400 um), so their utilization is of a 6% larger core.
 
 tech-setup made the technology set-up again from the kit alone, on commit
-66af2e7. Its six files equal those in ``build/tech`` and name nothing of the
-block.
+66af2e7 and again on 7c01055 with the calibrated factors. Its six files equal
+those in ``build/tech`` and name nothing of the block.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `cts-1 <cts-1.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
@@ -315,4 +324,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `RC calibration <rc-calibration.rst>`_,
 `tech-setup <tech-setup.rst>`_, `closure-1 <closure-1.rst>`_,
 `views-1 <views-1.rst>`_, `ber-sweep <ber-sweep.rst>`_,
-`signoff-2 <signoff-2.rst>`_, `rc-calibration-2 <rc-calibration-2.rst>`_.
+`signoff-2 <signoff-2.rst>`_, `rc-calibration-2 <rc-calibration-2.rst>`_,
+`signoff-3 <signoff-3.rst>`_.

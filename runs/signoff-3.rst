@@ -118,3 +118,54 @@ minutes for pin access against 4.1 minutes without it and had not reached
 the first iteration, so the allocator setting was not adopted. The router
 still needs swap on this 47 GB machine at 12 threads; earlier runs found the
 same peak at 8 and 14 threads (route-1, route-3).
+
+Sign-off command on the routed database before the ECO
+=======================================================
+
+While the ECO ran, the sign-off command judged the routed, filled database
+before it, with its own extraction::
+
+  signoff run signoff/scd.toml --only power,ir,clocks,slack,electrical \
+      -D layout=5_2_route --out build/signoff/pre-eco
+
+It ran at commit 29d19a5, with ``signoff/pending`` still holding signoff-1's
+rows; the rows of ir and clocks were taken out afterwards, because nothing
+failed under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - power
+     - pass: 181.6 mW at SS on the bench's workload (127.6 mW in the
+       memories' Liberty power and the specification's assumption, 19.7 mW
+       clock, 4.6 mW leakage)
+   * - ir
+     - pass: 1.46% on VDD (9.21 mV at syndrome memory ``banks[2]``) and
+       1.32% on VSS (8.3 mV at ``banks[10]``), limit 2%, with the 684 VDD
+       and 756 VSS feed points of the bump map; signoff-1 read 15.3% and
+       13.5%
+   * - clocks
+     - pass: clock-pin slew 41.9 ps at TT at the worst of 18,059 pins
+       (signoff-1: 110.5 ps, 26 pins over 60 ps); port skew of ``clk``
+       28.9 ps at SS (limit 50 ps), of ``pclk`` 2.9 ps
+   * - slack
+     - setup in ``func`` -28.1 ps at SS, 43 of 39,447 endpoints, TNS
+       -525.1 ps, worst from ``banks[1].synbank.forward_select[27]`` to
+       ``sched.dispatch.entry_nonzero[33]``; +125.1 ps TT, +177.8 ps FF;
+       setup in ``shift`` +35.4 ps at SS; hold -2.0 ps at FF in both modes at
+       the same 7 functional endpoints (``slices[0].slice.lane1``), +25.9 ps
+       SS; no hold miss on the configuration crossings or chain heads in
+       ``shift`` (signoff-1: 44 endpoints, -250.2 ps)
+   * - electrical
+     - every port buffered (signoff-1: 18 ports without); 229 pins over the
+       320 ps slew limit at SS (worst 453.0 ps at ``_229947_/A2``), 5 at TT
+       and 6 at FF (inputs of scan-enable leaf buffers, worst 351.7 ps at
+       FF); one output at 23.13 fF against 23.04 fF at FF
+
+The sign-off command's setup figure before the ECO (-28.075 ns x 1000)
+equals the flow's extraction of the same database (-28.1 ps), so the ECO's
+repair to +5.0 ps starts from the sign-off figure. The ECO stage repaired
+262 slew and 3 load misses with 10% margins and both timing classes; its
+result on the final database is below.
