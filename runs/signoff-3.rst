@@ -169,3 +169,38 @@ equals the flow's extraction of the same database (-28.1 ps), so the ECO's
 repair to +5.0 ps starts from the sign-off figure. The ECO stage repaired
 262 slew and 3 load misses with 10% margins and both timing classes; its
 result on the final database is below.
+
+Correlations
+============
+
+Both scripts ran by hand on signoff-3's routed, extracted database before
+the ECO (``5_2_route.odb`` and the flow's ``route.spef``), with the
+commands of ``make correlate`` and the stage margins of the time (251, 82
+and 58 ps); ``correlate_stages.tcl`` took that database as its reference
+through ``PD_FINAL_ODB`` and ``PD_FINAL_SPEF``, since the final database
+was not yet built. Both failed::
+
+  correlate_rc: 1000 paths compared, mean difference 1.78% (signed +0.23%), 117 more than 20 ps optimistic
+  rc correlation: FAIL mean 1.78% worst optimistic 57.5 ps
+  correlate_stages: place 1000 endpoints, margin mean   +47.3 ps, worst  +271.0 ps, 14 over +15 ps with the stage margin of 251 ps, 0 not compared
+  correlate_stages: cts   1000 endpoints, margin mean   +13.9 ps, worst   +99.4 ps, 6 over +15 ps with the stage margin of 82 ps, 0 not compared
+  correlate_stages: grt   1000 endpoints, margin mean    -1.2 ps, worst   +48.9 ps, 0 over +15 ps with the stage margin of 58 ps, 0 not compared
+
+With the calibrated capacitances the mean difference fell from 2.22% to
+1.78% and the worst optimism from 96.4 to 57.5 ps, but the number of paths
+over 20 ps rose from 100 to 117, because the 1,000 worst paths of this run
+are others. Of the 117, 23 start at syndrome-memory read data (90 in
+signoff-1), 20 at ``sched.xbar.ing_slot_h``, 18 at
+``banks[].synbank.forward_select``, 17 at ``sched.xbar.eng_held`` and the
+rest at a dozen other registers; 41 end at ``sched.dispatch.entry_nonzero``
+and 25 at ``banks[].synbank.read_addr_q``. They are 29.4 ps optimistic on
+average, while the other 883 paths are 0.8% pessimistic. Routed wire length
+agrees with the global routes within 5% on every layer (M3 0.95, M4 0.96).
+No further layer factor removes this without making the other paths more
+pessimistic; the optimism now lies in long nets between the memory band, the
+crossbar and the dispatch, and is open.
+
+The stage margins of signoff-1 held at global route and fell short by
+5.0 ps at placement and 2.4 ps at the clock tree. The table in
+``flow/pd.mk`` and the specification is now the envelope of both runs
+(256, 85, 58 ps).

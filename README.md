@@ -54,8 +54,8 @@ so paths through them are estimates.
 | scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the routed netlist | signoff-1, `make scan-shift` |
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-1 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | RC_ROW | RC_RUN |
-| stage margins | no endpoint over 15 ps optimistic with the margin | STAGE_ROW | STAGE_RUN |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | signoff-1 (one netlist): mean 2.22%, 100 paths over 20 ps, worst 96.4 ps; signoff-3 with the calibrated layer capacitances: mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, spread over several classes of paths into the dispatch and xbar | rc-calibration-2, signoff-3 |
+| stage margins | no endpoint over 15 ps optimistic with the margin | signoff-1 table (251, 82, 58 ps) on signoff-3: global route holds (worst +48.9 ps), placement and clock tree short by 5.0 and 2.4 ps; the table is now their envelope (256, 85, 58 ps) | signoff-3 |
 | sign-off | SIGNOFF PASS | signoff-1: SIGNOFF FAIL (ir, slack, clocks, electrical); signoff-3: no full run; pre-ECO subset passes power, ir and clocks | signoff-1, signoff-3 |
 
 ## Closed and open
