@@ -331,33 +331,30 @@ Pin order
 Pending items
 =============
 
-These items of ``signoff/pending`` stand open. The figures of the sign-off
-command are from run signoff-1; run signoff-2 carries the fixes, and its
-figures so far come from the flow's own analyses, because its ECO has not
-finished.
+These items of ``signoff/pending`` stand open. Of the four checks that
+signoff-1 failed, the sign-off command passes ir and clocks on signoff-3's
+routed database before its ECO (1.46% and 1.32% drop, 41.9 ps clock-pin
+slew), and it finds there no hold miss in ``shift`` on the configuration
+crossings that signoff-1 missed. The ECO repairs the figures below on the
+same extraction; the final database has not had a full sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Key
      - signoff-1
-     - signoff-2 so far
+     - signoff-3 before its ECO
    * - ``scd:electrical``
      - 890 pins over the 320 ps slew limit at SS, 2 to 3 outputs over
        23.04 fF, and 18 ports with no buffer between port and logic
-     - every read port buffered; the ECO repairs slew and load on the
-       extracted wires (493 and 18 misses repaired)
+     - 229 pins over the slew limit at SS, 5 at TT, 6 at FF, one output at
+       23.13 fF at FF; every port buffered; the ECO repaired 262 slew and 3
+       load misses with 10% margins
    * - ``scd:slack``
      - hold in ``shift`` missed at 44 endpoints, worst -250.2 ps at SS
-     - no hold miss in ``shift`` on the routed database before the ECO
-       (+17.5 ps at SS)
-   * - ``scd:clocks``
-     - clock-pin slew of 110.5 ps at TT against 60 ps, at 26 pins
-     - 73.9 ps at one clock-gate pin on the routed database before the ECO
-   * - ``scd:ir``
-     - static drop of 15.3% on VDD and 13.5% on VSS against 2%
-     - 1.44% and 1.30% on the placed database, with the bump map above
+     - setup -28.1 ps at SS (43 endpoints), hold -2.0 ps at FF (7
+       endpoints); the ECO brought both to +5.0 ps on the flow's extraction
    * - ``correlate``
      - 47 of 1,000 paths more than 20 ps optimistic at global route
-     - on one netlist, 100 paths (90 from syndrome-memory reads); the fitted
-       layer factors are not yet in the technology set-up
+     - mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, with the calibrated
+       layer capacitances

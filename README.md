@@ -80,7 +80,37 @@ their reasons, and the clock tree taps the memories one level early and
 buffers slow register groups.
 
 Open (each failing sign-off item has its row in `signoff/pending`):
-OPEN_LIST
+- The block has no full sign-off run since signoff-1. signoff-3's ECO
+  stage repaired setup, hold, slew and load on the extracted wires, and its
+  routing of the changed nets stopped three times on DRT-1231 (an SE pin of
+  a scan flop without an access point) before the stage rerouted every
+  scan-enable net; ECO_ROUTE_STATE
+- `scd:slack` and `scd:electrical` keep signoff-3's figures before the ECO
+  (setup -28.1 ps at SS at 43 endpoints, hold -2.0 ps at FF at 7; 229 pins
+  over the slew limit at SS, one output 0.09 fF over at FF). FINAL_CHECKS
+- `make correlate` fails: RC mean 1.78% but 117 of 1,000 paths more than
+  20 ps optimistic (worst 57.5 ps), in several classes of long nets between
+  the memory band, the crossbar and the dispatch; the stage margins of
+  signoff-1 fell short by 5.0 ps at placement and 2.4 ps at the clock tree
+  on signoff-3, and the table is now the envelope of both runs, unchecked.
+- Detailed routing peaks at 47.9 GB resident on this 47 GB machine (with
+  Liberty and parasitics out of its session), so it runs into swap, and its
+  92 minutes at 12 threads grow with it; glibc's arena limit made pin access
+  2.5 times slower and was not adopted.
+- Hand-off views and the pin order come from signoff-1's database (run
+  views-1); they have not been written from signoff-3.
+- The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
+  which the chip's floorplan must give at least.
+- The instance count is near three times the first estimate of 48,000 (see
+  the specification's Sizing section).
+- The ingress write request to the data ports is registered at the ingress only,
+  with the grant returned in the same cycle, against the plan's register at both
+  ends of a long wire. Placement meets timing with it.
+- The worst latency reaches 3,050 cycles at an input BER of 1.44e-3, close to
+  the bound of 3,076, and exceeds it once the line is throttled (run
+  ber-sweep).
+- Release 1.0 has not been made: it needs a full `make signoff` with
+  SIGNOFF PASS from a clean checkout.
 
 ## Layout of the repository
 
