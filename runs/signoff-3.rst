@@ -88,8 +88,12 @@ Stages
      - 45 min
    * - ECO, second run
      - b91bc81
-     - ECO_RESULT
-     - ECO_TIME
+     - the same repair as the first run (deterministic: 333 buffers, 47
+       resizes, 25 hold buffers, 1,209 nets); the routing stage took the
+       wires off all 493 scan-enable nets, 1,792 signal nets without wires;
+       no DRT-1231; 12,191, 722, 322, 5, 5, 5 and 0 violations after
+       iterations 0 to 6, peak 47.7 GB resident with up to 6 GB in swap
+     - 13 min repair, 47 min routing
 
 ECO routing and DRT-1231
 ========================
@@ -204,3 +208,32 @@ The stage margins of signoff-1 held at global route and fell short by
 5.0 ps at placement and 2.4 ps at the clock tree. The table in
 ``flow/pd.mk`` and the specification is now the envelope of both runs
 (256, 85, 58 ps).
+
+Final database
+==============
+
+``make gds`` then built the final database, its extraction and the GDS
+(``finish`` 3 minutes, GDS 2 minutes). On the flow's extraction of the final
+database, at commit b91bc81:
+
+- setup -5.3 ps at SS (TNS -23.9 ps), worst from the read data of
+  ``banks[5]`` to ``sched.dispatch.entry_nonzero[33]``; +23.7 ps hold at SS,
+  +2.9 ps hold at FF;
+- 15 pins over the 320 ps slew limit, 10 of them inputs of scan-enable leaf
+  buffers (worst ``scan_enable_leaf_197212/A`` at 359.7 ps), one a wire
+  repeater of the ECO (``wire13036/A``, 362.3 ps) and four data-port read
+  pins up to 326.3 ps;
+- 40,312 um2 (53%).
+
+The ECO repaired on the extracted wires of the routed database, but the
+nets it changed and the 493 scan-enable nets were estimated from their
+placement until routed, so a second ECO round on the final database is due.
+The inputs of the scan-enable leaves were already over the limit at TT and
+FF before the ECO (sign-off command, above), and the ECO's slew repair did
+not change them; why it left them was not found in this run.
+
+Own checks on the final database: ``make check-layout`` passes (utilization
+52.99% at the outline, 53.04% placed; SLVT 16,017 of 151,840 logic cells,
+10.5%; 371 pins on their sides; 8 chains of 2,254 or 2,255 flops, 2 lockup
+latches); ``scripts/scan_shift_sim.py`` passes on the final netlist (8
+chains, 18,039 flops, build 150 s).
