@@ -332,29 +332,30 @@ Pending items
 =============
 
 These items of ``signoff/pending`` stand open. Of the four checks that
-signoff-1 failed, the sign-off command passes ir and clocks on signoff-3's
-routed database before its ECO (1.46% and 1.32% drop, 41.9 ps clock-pin
-slew), and it finds there no hold miss in ``shift`` on the configuration
-crossings that signoff-1 missed. The ECO repairs the figures below on the
-same extraction; the final database has not had a full sign-off run.
+signoff-1 failed, the sign-off command passes ir and clocks on signoff-3,
+and hold is met in both modes there; setup and slew still miss on its final
+database by the figures below, which a second ECO round must repair. The
+final database has had the sign-off command's power, ir, clocks, slack and
+electrical checks, not a full run.
 
 .. list-table::
    :header-rows: 1
 
    * - Key
      - signoff-1
-     - signoff-3 before its ECO
+     - signoff-3, final database
    * - ``scd:electrical``
      - 890 pins over the 320 ps slew limit at SS, 2 to 3 outputs over
        23.04 fF, and 18 ports with no buffer between port and logic
-     - 229 pins over the slew limit at SS, 5 at TT, 6 at FF, one output at
-       23.13 fF at FF; every port buffered; the ECO repaired 262 slew and 3
-       load misses with 10% margins
+     - 11 pins over the slew limit at SS (worst 362.3 ps), 5 at TT and 9
+       at FF, mostly inputs of scan-enable leaf buffers; capacitance met;
+       every port buffered
    * - ``scd:slack``
      - hold in ``shift`` missed at 44 endpoints, worst -250.2 ps at SS
-     - setup -28.1 ps at SS (43 endpoints), hold -2.0 ps at FF (7
-       endpoints); the ECO brought both to +5.0 ps on the flow's extraction
+     - setup -5.3 ps at SS in ``func`` at 9 endpoints (syndrome-memory read
+       data into the dispatch); hold met in both modes
    * - ``correlate``
      - 47 of 1,000 paths more than 20 ps optimistic at global route
-     - mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, with the calibrated
-       layer capacitances
+     - RC: mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, with the
+       calibrated layer capacitances; stage margins pass with the envelope
+       of signoff-1 and signoff-3

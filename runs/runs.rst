@@ -325,4 +325,4 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `tech-setup <tech-setup.rst>`_, `closure-1 <closure-1.rst>`_,
 `views-1 <views-1.rst>`_, `ber-sweep <ber-sweep.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `rc-calibration-2 <rc-calibration-2.rst>`_,
-`signoff-3 <signoff-3.rst>`_.
+`signoff-3 <signoff-3.rst>`_, `views-2 <views-2.rst>`_.

@@ -23,7 +23,13 @@ passes **ir** (1.46% VDD, 1.32% VSS, limit 2%) and **clocks** (41.9 ps
 clock-pin slew at TT, limit 60 ps), finds no shift-mode hold miss of the
 kind that signoff-1 had, and misses setup by 28.1 ps, hold by 2.0 ps and the
 slew limit at 229 pins, all of which the ECO stage repairs on the same
-extraction. STATUS_FINAL
+extraction. The ECO's routing, with every scan-enable net rerouted, ended
+with no violation, and on the flow's extraction of the final database setup
+misses by 5.3 ps at SS (TNS -23.9 ps) and 15 pins exceed the slew limit, so
+a second ECO round is due. The sign-off command on the final database
+(`--only power,ir,clocks,slack,electrical`) agrees: setup -5.3 ps at SS at 9
+endpoints, hold met everywhere, 11 slew pins at SS, 5 at TT and 9 at FF,
+capacitance met. IR_CLOCKS_FINAL
 
 ## Targets and results
 
@@ -36,8 +42,8 @@ so paths through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | signoff-1: setup met in both modes, WNS +4.9 ps at SS; signoff-3 pre-ECO: -28.1 ps at SS in func (43 endpoints), +35.4 ps in shift; +5.0 ps after the ECO's repair on the flow's extraction, which gave the same -28.1 ps before it | signoff-1, signoff-3 |
-| hold | met | signoff-1: func +0.3 ps at FF, shift missed at 44 endpoints by up to 250.2 ps; signoff-3 pre-ECO: -2.0 ps at FF at 7 functional endpoints in both modes, no miss on the configuration crossings in shift; +5.0 ps after the ECO's repair | signoff-1, signoff-3 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | signoff-1: setup met in both modes, WNS +4.9 ps at SS; signoff-3 final: -5.3 ps at SS in func at 9 endpoints (TNS -23.9 ps), met in shift (pre-ECO: -28.1 ps at 43) | signoff-1, signoff-3 |
+| hold | met | signoff-1: func +0.3 ps at FF, shift missed at 44 endpoints by up to 250.2 ps; signoff-3 final: **met** in both modes at every corner (pre-ECO: -2.0 ps at 7 functional endpoints; no miss on the configuration crossings in shift) | signoff-1, signoff-3 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
@@ -45,9 +51,9 @@ so paths through them are estimates.
 | instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 152,025 logic cells routed | signoff-1, route-7 |
 | utilization | 53% | 52.99% at the frozen outline, 53% after global route (40,258 um2) | signoff-3 |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
-| SLVT share | at most 35% | 10.6% of logic cells (16,048 of 152,025) | route-7, `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing (signoff-3), DRC and LVS clean (signoff-1) | signoff-1, signoff-3 |
-| slew and capacitance | Liberty limits | signoff-1: 890 pins over the slew limit at SS, 18 ports without a buffer; signoff-3 pre-ECO: 229 pins over at SS (worst 453 ps), 5 at TT, 6 at FF, one output 0.09 fF over at FF, every port buffered; the ECO repaired 262 slew and 3 load misses on the extracted wires | signoff-1, signoff-3 |
+| SLVT share | at most 35% | 10.5% of logic cells (16,017 of 151,840) | signoff-3, `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing (signoff-3), DRC and LVS clean (signoff-1) | signoff-1, signoff-3 |
+| slew and capacitance | Liberty limits | signoff-1: 890 pins over the slew limit at SS, 18 ports without a buffer; signoff-3 final: 11 pins over at SS (worst 362.3 ps), 5 at TT, 9 at FF, capacitance met, every port buffered (pre-ECO: 229 at SS) | signoff-1, signoff-3 |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | signoff-1: 110.5 ps at 26 pins; signoff-3 pre-ECO: 41.9 ps at TT, port skew 28.9 ps at SS, **pass** | signoff-1, signoff-3 |
 | power | | 181.6 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-3 pre-ECO |
 | static IR drop | 2% per rail | signoff-1: 15.3% VDD, 13.5% VSS; signoff-3 pre-ECO: 1.46% VDD (9.2 mV at syndrome memory `banks[2]`), 1.32% VSS, **pass** | signoff-1, signoff-3 |
@@ -55,7 +61,7 @@ so paths through them are estimates.
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-1 |
 | RC correlation | mean within 5%, no path over 20 ps optimistic | signoff-1 (one netlist): mean 2.22%, 100 paths over 20 ps, worst 96.4 ps; signoff-3 with the calibrated layer capacitances: mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, spread over several classes of paths into the dispatch and xbar | rc-calibration-2, signoff-3 |
-| stage margins | no endpoint over 15 ps optimistic with the margin | signoff-1 table (251, 82, 58 ps) on signoff-3: global route holds (worst +48.9 ps), placement and clock tree short by 5.0 and 2.4 ps; the table is now their envelope (256, 85, 58 ps) | signoff-3 |
+| stage margins | no endpoint over 15 ps optimistic with the margin | signoff-1 table (251, 82, 58 ps) on signoff-3 before its ECO: global route holds (worst +48.9 ps), placement and clock tree short by 5.0 and 2.4 ps; the envelope (256, 85, 58 ps) passes against signoff-3's final database, partly by construction | signoff-3 |
 | sign-off | SIGNOFF PASS | signoff-1: SIGNOFF FAIL (ir, slack, clocks, electrical); signoff-3: no full run; pre-ECO subset passes power, ir and clocks | signoff-1, signoff-3 |
 
 ## Closed and open
@@ -84,10 +90,16 @@ Open (each failing sign-off item has its row in `signoff/pending`):
   stage repaired setup, hold, slew and load on the extracted wires, and its
   routing of the changed nets stopped three times on DRT-1231 (an SE pin of
   a scan flop without an access point) before the stage rerouted every
-  scan-enable net; ECO_ROUTE_STATE
+  scan-enable net, after which it routed clean. On the final database the
+  flow's extraction shows setup -5.3 ps at SS and 15 pins over the slew
+  limit (10 of them scan-enable leaf inputs), which a second ECO round on
+  the final database must repair.
 - `scd:slack` and `scd:electrical` keep signoff-3's figures before the ECO
   (setup -28.1 ps at SS at 43 endpoints, hold -2.0 ps at FF at 7; 229 pins
-  over the slew limit at SS, one output 0.09 fF over at FF). FINAL_CHECKS
+  over the slew limit at SS, one output 0.09 fF over at FF), and the final
+  database's figures from the same command: setup -5.3 ps at SS at 9
+  endpoints; 11, 5 and 9 slew pins at SS, TT and FF, mostly inputs of
+  scan-enable leaf buffers, whose trunk nets need stronger drive.
 - `make correlate` fails: RC mean 1.78% but 117 of 1,000 paths more than
   20 ps optimistic (worst 57.5 ps), in several classes of long nets between
   the memory band, the crossbar and the dispatch; the stage margins of
@@ -97,8 +109,8 @@ Open (each failing sign-off item has its row in `signoff/pending`):
   Liberty and parasitics out of its session), so it runs into swap, and its
   92 minutes at 12 threads grow with it; glibc's arena limit made pin access
   2.5 times slower and was not adopted.
-- Hand-off views and the pin order come from signoff-1's database (run
-  views-1); they have not been written from signoff-3.
+- The hand-off views and the pin order come from signoff-3's final
+  database (run views-2), which is not signed off.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
