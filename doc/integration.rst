@@ -315,7 +315,8 @@ final database after the ECO stage.
 
 The views stage reads every view back and fails if one does not load: the
 LEF's pins must equal the database's, each model must agree with flat timing
-within 5 ps on one ingress, one egress and one APB path (run views-1), and
+within 5 ps on one ingress, one egress and one APB path (runs views-1 and
+views-2; on signoff-3's final database they agree to 0.01 ps), and
 each SDC must read with no unmatched object.
 
 Paths through the memories rest on their typical-only models, so their delays

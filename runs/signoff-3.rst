@@ -237,3 +237,46 @@ Own checks on the final database: ``make check-layout`` passes (utilization
 10.5%; 371 pins on their sides; 8 chains of 2,254 or 2,255 flops, 2 lockup
 latches); ``scripts/scan_shift_sim.py`` passes on the final netlist (8
 chains, 18,039 flops, build 150 s).
+
+Sign-off command on the final database
+======================================
+
+::
+
+  signoff run signoff/scd.toml --only power,ir,clocks,slack,electrical \
+      --out build/signoff/final-partial
+
+ran on the final database of this run (flow at commit b91bc81) at commit
+387fbda, with ``signoff/pending`` as it stood before the figures of this
+section (rows of slack and electrical with the figures before the ECO).
+The verdict was SIGNOFF PARTIAL by construction. No full run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - power
+     - pass, 4 of 4
+   * - clocks
+     - pass, 16 of 16 (no pending row)
+   * - ir
+     - IR_FINAL
+   * - slack
+     - 41 of 42 items pass: hold is met in both modes at every corner, and
+       setup in ``shift``; setup in ``func`` at SS misses by 5.3 ps at 9 of
+       39,447 endpoints (TNS -23.9 ps), worst from
+       ``banks[5].synbank.memory.memory/rdata_out[22]`` to
+       ``sched.dispatch.entry_nonzero[33]``
+   * - electrical
+     - 7 of 13 items pass: capacitance at every corner in both modes, and
+       every port buffered; slew over 320 ps at 11 pins at SS (worst
+       ``wire13036/A`` 362.3 ps), 5 at TT and 9 at FF (worst
+       ``scan_enable_leaf_197212/A`` 359.7 ps at FF)
+
+``make correlate``'s scripts ran on the final database by hand, with the
+envelope margins: the stage margins pass (placement worst +270.3 ps, clock
+tree +90.2 ps, global route +32.3 ps, none over 15 ps with 256, 85 and
+58 ps), partly by construction, since the envelope took this run's figures
+before the ECO; the RC comparison is that of the routed database before the
+ECO and fails as above.
