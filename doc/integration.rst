@@ -5,8 +5,7 @@ Polmont-SCD integration notes
 Figures on this page come from run signoff-1, the sign-off run on commit
 0830483 (``runs/signoff-1.rst``), unless another run is named. Figures of run
 signoff-3 (``runs/signoff-3.rst``) are the sign-off command's, on that run's
-routed database before its ECO, which changed no clock buffer and no supply
-wire. The block is not signed off yet. Its open items are listed at the end.
+final database. The block is not signed off yet. Its open items are listed at the end.
 
 
 The block
@@ -183,21 +182,21 @@ side.
      - TT
      - FF
    * - ``clk``
-     - 333.9
-     - 265.8
-     - 231.7
+     - 332.8
+     - 264.9
+     - 230.9
    * - ``pclk``
      - 64.4
-     - 51.0
+     - 50.9
      - 44.0
 
 At the top level, add the mean arrival to the time at which your clock edge
 reaches the block's clock pin. At SS an ingress input can therefore reach its
-pin up to 333.9 + 650 = 983.9 ps after the launching ``clk`` edge reaches
+pin up to 332.8 + 650 = 982.8 ps after the launching ``clk`` edge reaches
 the ``clk`` pin. The minimum of 0 means that an input must hold its value
 until the edge reaches the block's registers on average, and that an output
 holds its value until then. The registers at the ports lie close to the mean,
-within 28.9 ps of it on ``clk`` (limit 50 ps) and 2.9 ps on ``pclk`` at SS
+within 28.3 ps of it on ``clk`` (limit 50 ps) and 3.0 ps on ``pclk`` at SS
 (run signoff-3; 26.9 and 2.6 ps in signoff-1).
 
 
@@ -222,7 +221,7 @@ top. The figure uses the cell power of the sustained workload and, for the
 memories, the power of their Liberty models (5.4 mW of clock-pin energy for
 each syndrome memory, 2.7 mW for each data memory) plus the specification's
 assumption of 1.5 mW for each syndrome memory and 4 mW for each data memory.
-In run signoff-3 the block drew 181.6 mW at SS, 127.6 mW of it in the
+In run signoff-3 the block drew 181.7 mW at SS, 127.6 mW of it in the
 memories (180.9 and 128.1 mW in signoff-1), and the drop was 1.46% on VDD
 (9.2 mV, at syndrome memory ``banks[2]``) and 1.32% on VSS. The current is not uniform: the twelve syndrome memories along the
 south edge draw about 131 mA of the 287 mA a rail.

@@ -249,7 +249,8 @@ Sign-off command on the final database
 ran on the final database of this run (flow at commit b91bc81) at commit
 387fbda, with ``signoff/pending`` as it stood before the figures of this
 section (rows of slack and electrical with the figures before the ECO).
-The verdict was SIGNOFF PARTIAL by construction. No full run was made.
+It ended SIGNOFF PARTIAL (3 passed; open: slack, electrical), as an
+``--only`` run does. No full run was made.
 
 .. list-table::
    :header-rows: 1
@@ -257,11 +258,12 @@ The verdict was SIGNOFF PARTIAL by construction. No full run was made.
    * - check
      - result
    * - power
-     - pass, 4 of 4
+     - pass, 4 of 4: 181.7 mW at SS, 127.6 mW in the memories
    * - clocks
-     - pass, 16 of 16 (no pending row)
+     - pass, 16 of 16: clock-pin slew 42.3 ps at TT, port skew of ``clk``
+       28.3 ps at SS; mean ``clk`` arrival 332.8 ps at SS
    * - ir
-     - IR_FINAL
+     - pass, 2 of 2: 1.46% on VDD (9.21 mV at ``banks[2]``), 1.32% on VSS
    * - slack
      - 41 of 42 items pass: hold is met in both modes at every corner, and
        setup in ``shift``; setup in ``func`` at SS misses by 5.3 ps at 9 of

@@ -29,16 +29,19 @@ misses by 5.3 ps at SS (TNS -23.9 ps) and 15 pins exceed the slew limit, so
 a second ECO round is due. The sign-off command on the final database
 (`--only power,ir,clocks,slack,electrical`) agrees: setup -5.3 ps at SS at 9
 endpoints, hold met everywhere, 11 slew pins at SS, 5 at TT and 9 at FF,
-capacitance met. IR_CLOCKS_FINAL
+capacitance met; ir (1.46%, 1.32%), clocks (42.3 ps) and power pass
+there too.
 
 ## Targets and results
 
 Figures name their runs (`runs/runs.rst`). signoff-1 is the sign-off
-command's full run on route-7 (runs/signoff-1.rst). signoff-3 figures marked
-"pre-ECO" are the sign-off command's own, on signoff-3's routed database
-before the ECO (`build/scd/5_2_route.odb`); the others are the flow's
-(runs/signoff-3.rst). Timing of the macros rests on their typical-only views,
-so paths through them are estimates.
+command's full run on route-7 (runs/signoff-1.rst). signoff-3 figures
+marked "final" are the sign-off command's own `--only` run on signoff-3's
+final database, those marked "pre-ECO" its run on the routed database before
+the ECO (`build/scd/5_2_route.odb`), and the others the flow's
+(runs/signoff-3.rst); signoff-3's figures are from commit 387fbda and its
+records. Timing of the macros rests on their typical-only views, so paths
+through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,15 +57,15 @@ so paths through them are estimates.
 | SLVT share | at most 35% | 10.5% of logic cells (16,017 of 151,840) | signoff-3, `make check-layout` |
 | signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing (signoff-3), DRC and LVS clean (signoff-1) | signoff-1, signoff-3 |
 | slew and capacitance | Liberty limits | signoff-1: 890 pins over the slew limit at SS, 18 ports without a buffer; signoff-3 final: 11 pins over at SS (worst 362.3 ps), 5 at TT, 9 at FF, capacitance met, every port buffered (pre-ECO: 229 at SS) | signoff-1, signoff-3 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | signoff-1: 110.5 ps at 26 pins; signoff-3 pre-ECO: 41.9 ps at TT, port skew 28.9 ps at SS, **pass** | signoff-1, signoff-3 |
-| power | | 181.6 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-3 pre-ECO |
-| static IR drop | 2% per rail | signoff-1: 15.3% VDD, 13.5% VSS; signoff-3 pre-ECO: 1.46% VDD (9.2 mV at syndrome memory `banks[2]`), 1.32% VSS, **pass** | signoff-1, signoff-3 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | signoff-1: 110.5 ps at 26 pins; signoff-3 final: 42.3 ps at TT, port skew 28.3 ps at SS, **pass** | signoff-1, signoff-3 |
+| power | | 181.7 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-3 final |
+| static IR drop | 2% per rail | signoff-1: 15.3% VDD, 13.5% VSS; signoff-3 final: 1.46% VDD (9.2 mV at syndrome memory `banks[2]`), 1.32% VSS, **pass** | signoff-1, signoff-3 |
 | scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the routed netlist | signoff-1, `make scan-shift` |
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-1 |
 | RC correlation | mean within 5%, no path over 20 ps optimistic | signoff-1 (one netlist): mean 2.22%, 100 paths over 20 ps, worst 96.4 ps; signoff-3 with the calibrated layer capacitances: mean 1.78%, 117 paths over 20 ps, worst 57.5 ps, spread over several classes of paths into the dispatch and xbar | rc-calibration-2, signoff-3 |
 | stage margins | no endpoint over 15 ps optimistic with the margin | signoff-1 table (251, 82, 58 ps) on signoff-3 before its ECO: global route holds (worst +48.9 ps), placement and clock tree short by 5.0 and 2.4 ps; the envelope (256, 85, 58 ps) passes against signoff-3's final database, partly by construction | signoff-3 |
-| sign-off | SIGNOFF PASS | signoff-1: SIGNOFF FAIL (ir, slack, clocks, electrical); signoff-3: no full run; pre-ECO subset passes power, ir and clocks | signoff-1, signoff-3 |
+| sign-off | SIGNOFF PASS | signoff-1: SIGNOFF FAIL (ir, slack, clocks, electrical); signoff-3: no full run; on its final database `--only power,ir,clocks,slack,electrical` passes power, ir and clocks, and slack and electrical stay open | signoff-1, signoff-3 |
 
 ## Closed and open
 
