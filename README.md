@@ -82,8 +82,8 @@ the integration notes; `scripts/check_floorplan.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/xprop_sim.sh` and
 `tb/unit/run_tables.sh`, each seen to fail on a damaged input. Of the four
 classes that signoff-1 failed, the sign-off command passes **ir** and
-**clocks** on signoff-3's routed database, and the shift-mode hold misses
-are gone there; the power grid and bump map are derived in the
+**clocks** on signoff-3's final database, and hold is met there in both
+modes; the power grid and bump map are derived in the
 specification, the shift-mode bounds on the configuration crossings have
 their reasons, and the clock tree taps the memories one level early and
 buffers slow register groups.
@@ -97,12 +97,10 @@ Open (each failing sign-off item has its row in `signoff/pending`):
   flow's extraction shows setup -5.3 ps at SS and 15 pins over the slew
   limit (10 of them scan-enable leaf inputs), which a second ECO round on
   the final database must repair.
-- `scd:slack` and `scd:electrical` keep signoff-3's figures before the ECO
-  (setup -28.1 ps at SS at 43 endpoints, hold -2.0 ps at FF at 7; 229 pins
-  over the slew limit at SS, one output 0.09 fF over at FF), and the final
-  database's figures from the same command: setup -5.3 ps at SS at 9
-  endpoints; 11, 5 and 9 slew pins at SS, TT and FF, mostly inputs of
-  scan-enable leaf buffers, whose trunk nets need stronger drive.
+- `scd:slack` and `scd:electrical` hold signoff-3's final figures from the
+  sign-off command: setup -5.3 ps at SS at 9 endpoints (syndrome-memory read
+  data into the dispatch); 11, 5 and 9 slew pins at SS, TT and FF, mostly
+  inputs of scan-enable leaf buffers, which the ECO's slew repair left.
 - `make correlate` fails: RC mean 1.78% but 117 of 1,000 paths more than
   20 ps optimistic (worst 57.5 ps), in several classes of long nets between
   the memory band, the crossbar and the dispatch; the stage margins of
