@@ -246,8 +246,9 @@ Sign-off command on the final database
   signoff run signoff/scd.toml --only power,ir,clocks,slack,electrical \
       --out build/signoff/final-partial
 
-ran on the final database of this run (flow at commit b91bc81) at commit
-387fbda, with ``signoff/pending`` as it stood before the figures of this
+ran on the final database of this run with the checkout at commit b91bc81
+(the flow of the final database), with ``signoff/pending`` as it stood
+before the figures of this
 section (rows of slack and electrical with the figures before the ECO).
 It ended SIGNOFF PARTIAL (3 passed; open: slack, electrical), as an
 ``--only`` run does. No full run was made.

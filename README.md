@@ -39,8 +39,8 @@ command's full run on route-7 (runs/signoff-1.rst). signoff-3 figures
 marked "final" are the sign-off command's own `--only` run on signoff-3's
 final database, those marked "pre-ECO" its run on the routed database before
 the ECO (`build/scd/5_2_route.odb`), and the others the flow's
-(runs/signoff-3.rst); signoff-3's figures are from commit 387fbda and its
-records. Timing of the macros rests on their typical-only views, so paths
+(runs/signoff-3.rst); signoff-3's figures come from the flow at commit b91bc81
+(views at 387fbda) and its records. Timing of the macros rests on their typical-only views, so paths
 through them are estimates.
 
 | target | specification | measured | run |
