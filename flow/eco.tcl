@@ -93,6 +93,35 @@ foreach pin [get_pins -hierarchical */CLK] {
 # slew limit at the slow corner in run signoff-1.
 repair_design -slew_margin $::env(PD_ECO_SLEW_MARGIN) -cap_margin $::env(PD_ECO_CAP_MARGIN)
 
+# Split the long wires of the nets that the repair built or changed
+# Those nets have no extracted wires yet, and the repair judged them on placement
+# estimates, which read long new wires fast: on signoff-4's ECO the three load pins of
+# new nets estimated over 100 ps extracted 1.7 to 2.0 times slower after routing, and
+# one of them, 161 um from its BUFx16f driver, read 360 ps against the 320 ps limit
+# (estimate 217 ps). A repair with a length limit of 150 um on the whole design moved
+# that driver only to 141 um away. So every net whose pins changed is repaired again
+# with PD_ECO_MAX_WIRE as its longest wire; the nets that kept their pins were judged
+# on their extracted wires.
+set max_wire [sta::distance_ui_sta $::env(PD_ECO_MAX_WIRE)]
+set long_nets {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" || ([info exists before($name)] && $before($name) eq [net_signature $net])} {
+    continue
+  }
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} {
+    error "eco: net $name of the database is not found in the timing graph"
+  }
+  lappend long_nets $sta_net
+}
+set cells_before [llength [$block getInsts]]
+foreach sta_net $long_nets {
+  rsz::repair_net_cmd $sta_net $max_wire $::env(PD_ECO_SLEW_MARGIN) $::env(PD_ECO_CAP_MARGIN)
+}
+puts "eco: [llength $long_nets] changed nets repaired again with wires of at most $::env(PD_ECO_MAX_WIRE) um;\
+  [expr {[llength [$block getInsts]] - $cells_before}] buffers added"
+
 # Repair setup by sizing and swaps only, then hold
 # Rebuffering builds its trees from the global routes, which stopped a trial ECO
 # with RSZ-0074 where a guide missed a pin.

@@ -44,16 +44,18 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted signal nets without wires"
 
-# Route them; on a routed database the router's first iterations take only the nets
-# without wires, and the later ones repair the markers
+# Take the wires off the nets of the cells that an earlier attempt of this stage named
 # A pin whose net kept its wires can lose its access point to the new cells beside it,
-# and the router then stops with DRT-1231 (three times in signoff-2). The nets of that
-# pin's cell then lose their wires too, and the route starts again, at most four times;
-# every such cell is listed, for flow/eco_access.txt.
+# and the router then stops with DRT-1231 (three times in signoff-2, once in
+# signoff-4). The make recipe then starts the stage again in a new session, and the
+# nets of every cell named so far are routed from scratch. Each attempt is a session of
+# its own: in signoff-4 a second detailed_route in the session of the failed one began
+# with the 462 markers of the first, kept exactly 462 through its six iterations while
+# sign-off found none of them, and left 9 nets open.
 proc free_cell_nets {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco_route: DRT-1231 names $name, which is no instance"
+    error "eco_route: $name, named by DRT-1231, is no instance"
   }
   set freed 0
   foreach iterm [$inst getITerms] {
@@ -65,37 +67,62 @@ proc free_cell_nets {block name} {
   }
   return $freed
 }
+set cells_file $::env(PD_WORK)/eco_route_cells.txt
+set named {}
+if {[file exists $cells_file]} {
+  set channel [open $cells_file]
+  set named [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+}
+foreach cell $named {
+  set freed [free_cell_nets $block $cell]
+  puts "eco_route: $cell, named by DRT-1231 in an earlier attempt; $freed nets of that cell lose their wires"
+  incr unrouted $freed
+}
+
+# Route them; on a routed database the router's first iterations take only the nets
+# without wires, and the later ones repair the markers
 if {$unrouted > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt \
-                   -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1} message]} {
-      break
-    }
-    # The error carries only its code; the messages with the pins are in the stage's
-    # log, and every pin named since this attempt began is taken.
+  if {[catch {detailed_route -output_drc $::env(PD_WORK)/eco_drc.rpt \
+                -droute_end_iter $::env(PD_DRT_ECO_END_ITER) -verbose 1} message]} {
+    # The error carries only its code; the messages with the pins are in this
+    # attempt's log.
     set cells {}
     if {[string match "*DRT-1231*" $message]} {
       flush stdout
-      set channel [open $::env(PD_WORK)/eco_route.log]
-      set lines [split [read $channel] "\n"]
-      close $channel
-      set starts [lsearch -all $lines "*Start 0th optimization iteration*"]
-      set start [expr {[llength $starts] > 0 ? [lindex $starts end] : 0}]
-      foreach line [lrange $lines $start end] {
+      set channel [open $::env(PD_ECO_ROUTE_LOG)]
+      foreach line [split [read $channel] "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> cell pin]} {
           lappend cells $cell
         }
       }
+      close $channel
     }
-    if {$attempt >= 4 || [llength $cells] == 0} {
-      error "eco_route: detailed routing failed on attempt $attempt: $message"
+    if {[llength $cells] == 0} {
+      error "eco_route: detailed routing failed: $message"
     }
+    set channel [open $cells_file a]
     foreach cell [lsort -unique $cells] {
-      set freed [free_cell_nets $block $cell]
-      puts "eco_route: attempt $attempt stopped with DRT-1231 on $cell; $freed nets of that cell lose their wires"
+      puts $channel $cell
+      puts "eco_route: DRT-1231 on $cell; the next attempt routes its nets from scratch"
     }
+    close $channel
+    puts "eco_route: stopped with DRT-1231"
+    exit 1
   }
 }
+
+# Count the router's markers that are left
+set markers 0
+if {$unrouted > 0} {
+  if {![file exists $::env(PD_WORK)/eco_drc.rpt]} {
+    error "eco_route: the router wrote no marker report"
+  }
+  set channel [open $::env(PD_WORK)/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "eco_route: $markers router markers left after at most $::env(PD_DRT_ECO_END_ITER) iterations"
 
 # Fill the rows again
 filler_placement [concat $::tech::fill_cells(LVT) $::tech::fill_cells(RVT) $::tech::fill_cells(SLVT)]

@@ -89,8 +89,10 @@ export PD_GRT_ADJUST := 0.10
 # keeps what is left for sign-off to list.
 export PD_DRT_END_ITER := 12
 # Antenna repair and the ECO route the nets that lost their wires: on a routed design,
-# the router's iterations 0 to 2 route only those nets, and 3 to 6 repair the markers.
-export PD_DRT_ECO_END_ITER := 6
+# the router's iterations 0 to 2 route only those nets, and the later ones repair the
+# markers. The main route reached 0 at its iteration 5 (signoff-4); the ECO gets the
+# same 12 as the main route, since its later iterations cost seconds each.
+export PD_DRT_ECO_END_ITER := 12
 # The router's memory grew to 46 GB at 8 threads (route-3) and 40 GB at 14 (route-1),
 # so it does not follow the thread count, and the run takes 12 of the 15 cores.
 PD_ROUTE_THREADS := 12
@@ -104,6 +106,8 @@ export PD_ECO_VT_SETUP_MARGIN := 5
 # Percent of the Liberty limits kept free by the slew and load repair on extracted wires
 export PD_ECO_SLEW_MARGIN := 10
 export PD_ECO_CAP_MARGIN := 10
+# Longest wire that the ECO leaves unbuffered on the nets whose pins it changed (um)
+export PD_ECO_MAX_WIRE := 100
 # Slowest edge at a register clock pin on the extracted wires at the slow corner before
 # the pin gets a clock buffer of its own (ps); the worst pin of signoff-2 read 1.08 times
 # as slow at SS as at TT, so 55 ps at SS is about 51 ps at TT
@@ -144,7 +148,7 @@ PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
 PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
-PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
+PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_MAX_WIRE=$(PD_ECO_MAX_WIRE) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_ECO_ROUTE_INPUTS := flow/eco_route.tcl $(PD_WORK)/eco.sha256 $(PD_TECH)/tech.tcl
 PD_ECO_VT_INPUTS := flow/eco_extract.tcl flow/eco_vt.tcl $(PD_WORK)/eco_route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
@@ -245,8 +249,22 @@ $(PD_ECO_REPAIR_ODB): $(PD_WORK)/eco.sha256
 $(PD_WORK)/eco_route.sha256: FORCE $(PD_ECO_REPAIR_ODB)
 	$(call pd_stamp,$(PD_ECO_ROUTE_INPUTS),PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER))
 
+# An attempt that stops with DRT-1231 names its cells in eco_route_cells.txt, and the
+# next attempt, a new session, routes their nets from scratch; at most four attempts.
 $(PD_ECO_ODB): $(PD_WORK)/eco_route.sha256
-	$(call pd_stage,eco_route,$(PD_ROUTE_THREADS),DRT-1231)
+	@mkdir -p $(PD_DIR) $(PD_WORK)
+	@rm -f $(PD_WORK)/eco_route_cells.txt $(PD_WORK)/eco_drc.rpt $(PD_WORK)/eco_route-*.log
+	@for attempt in 1 2 3 4; do \
+		echo "pd: eco_route attempt $$attempt from $(PD_NETLIST)"; \
+		log=$(PD_WORK)/eco_route-$$attempt.log; \
+		if PD_ECO_ROUTE_LOG=$$log QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init \
+			-threads $(PD_ROUTE_THREADS) -exit flow/eco_route.tcl > $$log 2>&1; then \
+			cp $$log $(PD_WORK)/eco_route.log; break; fi; \
+		tail -5 $$log; \
+		if ! grep -q "^eco_route: stopped with DRT-1231" $$log || [ $$attempt = 4 ]; then exit 1; fi; \
+	done
+	@if grep "^\[ERROR" $(PD_WORK)/eco_route.log; then exit 1; fi
+	@grep "^eco_route:" $(PD_WORK)/eco_route.log
 
 # Extract the routed database after the timing ECO, then swap threshold-voltage flavours
 $(PD_WORK)/eco_vt.sha256: FORCE $(PD_ECO_ODB)
