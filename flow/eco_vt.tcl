@@ -109,5 +109,47 @@ report_corner_slack
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 puts "eco_vt: $swaps flavour swaps, $slew_swaps of them for slew"
-write_db $::env(PD_ECO_VT_ODB)
+# Apply the swaps to a fresh copy of the routed database
+# In this session the incremental global router watches the block, and on it every
+# net of a swapped cell lost its wires (9 open nets at sign-off in signoff-4, 13 in
+# its rerun, all on the cells that this stage swapped). A swap on a copy that no
+# router watches keeps every wire; the copy is written only if no net lost one.
+proc count_unwired {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] eq "NULL" \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(PD_ECO_ODB)
+set copy_block [[$copy getChip] getBlock]
+set unwired_before [count_unwired $copy_block]
+set applied 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {$master_before($name) eq $master_name} {
+    continue
+  }
+  set copy_inst [$copy_block findInst $name]
+  set copy_master [$copy findMaster $master_name]
+  if {$copy_inst eq "NULL" || $copy_master eq "NULL"} {
+    error "eco_vt: $name or $master_name is missing from the copy"
+  }
+  if {[[$copy_inst getMaster] getName] ne $master_before($name)} {
+    error "eco_vt: $name of the copy is not $master_before($name)"
+  }
+  $copy_inst swapMaster $copy_master
+  incr applied
+}
+set unwired_after [count_unwired $copy_block]
+puts "eco_vt: $applied swaps applied to a copy of the routed database; signal nets without wires: $unwired_before before, $unwired_after after (this session's own block: [count_unwired $block])"
+if {$applied != $swaps || $unwired_after != $unwired_before} {
+  error "eco_vt: the copy does not take the swaps cleanly"
+}
+odb::write_db $copy $::env(PD_ECO_VT_ODB)
 puts "eco_vt: wrote $::env(PD_ECO_VT_ODB)"
