@@ -2,11 +2,13 @@
 Polmont-SCD integration notes
 =============================
 
-Figures on this page come from run signoff-4, the release run: one
-``make signoff`` from a clean checkout of commit bd445a5
-(``runs/signoff-4.rst``), unless another run is named. The block is not
-signed off: that run failed on open nets left by the ECO's routing and on
-one slew pin. Its open items are listed at the end.
+Figures on this page come from run signoff-6 (``runs/signoff-5.rst``):
+``make signoff`` at commit af3f816, which reran the ECO stages and
+everything after them on the routed database of signoff-4 (the release run,
+a clean checkout of bd445a5), unless another run is named. The sign-off
+command gave SIGNOFF PASS on signoff-6's final database. That run did not
+begin from an empty build folder, so it is not a release, and the project's
+RC correlation check fails on it; the open items are listed at the end.
 
 
 The block
@@ -175,7 +177,7 @@ mean arrival of all registers of that clock, with the sign-off command's
 the layout at hand, so the block's own insertion delay is charged to neither
 side.
 
-.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-4 (ps)
+.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-6 (ps)
    :header-rows: 1
 
    * - Clock
@@ -183,9 +185,9 @@ side.
      - TT
      - FF
    * - ``clk``
-     - 337.4
-     - 268.6
-     - 234.4
+     - 337.2
+     - 268.5
+     - 234.2
    * - ``pclk``
      - 64.7
      - 51.2
@@ -193,12 +195,12 @@ side.
 
 At the top level, add the mean arrival to the time at which your clock edge
 reaches the block's clock pin. At SS an ingress input can therefore reach its
-pin up to 337.4 + 650 = 987.4 ps after the launching ``clk`` edge reaches
+pin up to 337.2 + 650 = 987.2 ps after the launching ``clk`` edge reaches
 the ``clk`` pin. The minimum of 0 means that an input must hold its value
 until the edge reaches the block's registers on average, and that an output
 holds its value until then. The registers at the ports lie close to the mean,
-within 29.5 ps of it on ``clk`` (limit 50 ps) and 2.9 ps on ``pclk`` at SS
-(run signoff-4; 26.9 and 2.6 ps in signoff-1).
+within 29.2 ps of it on ``clk`` (limit 50 ps) and 2.9 ps on ``pclk`` at SS
+(run signoff-6; 29.5 and 2.9 ps in signoff-4, 26.9 and 2.6 ps in signoff-1).
 
 
 Power
@@ -222,7 +224,7 @@ top. The figure uses the cell power of the sustained workload and, for the
 memories, the power of their Liberty models (5.4 mW of clock-pin energy for
 each syndrome memory, 2.7 mW for each data memory) plus the specification's
 assumption of 1.5 mW for each syndrome memory and 4 mW for each data memory.
-In run signoff-4 the block drew 181.7 mW at SS, 127.7 mW of it in the
+In run signoff-6 the block drew 181.7 mW at SS, 127.6 mW of it in the
 memories (180.9 and 128.1 mW in signoff-1), and the drop was 1.46% on VDD
 (9.2 mV, at syndrome memory ``banks[2]``) and 1.32% on VSS (8.3 mV). The current is not uniform: the twelve syndrome memories along the
 south edge draw about 131 mA of the 287 mA a rail.
@@ -316,7 +318,8 @@ final database after the ECO stage.
 The views stage reads every view back and fails if one does not load: the
 LEF's pins must equal the database's, each model must agree with flat timing
 within 5 ps on one ingress, one egress and one APB path (runs views-1,
-views-2 and signoff-4; on signoff-4's final database they agree to 0.01 ps),
+views-2, signoff-4 and signoff-6; on signoff-6's final database they agree
+to 0.00 ps),
 and
 each SDC must read with no unmatched object.
 
@@ -333,23 +336,22 @@ Pin order
 Pending items
 =============
 
-These items of ``signoff/pending`` stand open after run signoff-4. Timing
-is met in both modes at every corner there, and ir, clocks, drc and the
-other checks pass.
+These items stand open after run signoff-6. Every check of the sign-off
+command passes there; ``signoff/pending`` holds only the project's own
+correlation check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Key
-     - signoff-4
-   * - ``scd:lvs``
-     - 9 of 154,878 nets open, where the ECO's detailed routing ended at its
-       last iteration with 462 router markers
-   * - ``scd:parasitics``
-     - 9 nets with no or partial parasitics, from the same routing
-   * - ``scd:electrical``
-     - 1 pin over the 320 ps slew limit at every corner: the test enable of
-       one clock gate (351.2 ps at SS); capacitance met, every port buffered
+   * - Item
+     - signoff-6
    * - ``correlate``
      - RC: mean 1.83%, 120 of 1,000 paths more than 20 ps optimistic (worst
        54.7 ps), from coupling on long M4 to M6 nets; stage margins pass
+   * - release
+     - no clean-folder run of af3f816 yet; release 1.0 is signoff-4, which
+       failed on 9 open nets (the threshold-voltage ECO took the wires off
+       the nets of the cells it swapped) and one slew pin, both fixed in
+       af3f816
+   * - margins
+     - setup +5.0 ps at SS, hold +1.5 ps at FF, worst slew 311.9 ps of 320 ps

@@ -940,7 +940,16 @@ nets that it changes on placement estimates, and their routes come out
 longer (signoff-3: +5.0 ps estimated, -5.3 ps extracted), so a last stage
 (``make eco-vt``) extracts the ECO's database again and repairs setup (5 ps
 margin) and slew by threshold-voltage swaps alone, which move no wire and
-keep that extraction valid.
+keep that extraction valid. It makes the swaps on a fresh copy of the routed
+database, since in its own session, where the incremental global router
+watches the block, every net of a swapped cell lost its wires (signoff-5),
+and it fails if the copy then has a net without wires that it did not have
+before. Placement estimates also read the ECO's long new wires fast (up to
+twice as fast as extracted above 100 ps on signoff-4's ECO), so every net
+whose pins the ECO changed is repaired a second time with a 100 um wire
+limit. The ECO's routing runs each attempt in a session of its own: an
+attempt that stops on a pin without an access point (DRT-1231) names the
+cell, and the next routes that cell's nets from scratch.
 
 The margins are the envelope of two runs. In signoff-1 the optimism was
 measured against the final database; in signoff-3 against the routed,

@@ -318,6 +318,33 @@ route.
      - \-
      - \-
      - 117 of 1,000 paths over 20 ps optimistic, from coupling on long M4 to M6 nets with x1 drivers
+   * - signoff-5
+     - c6b2faa
+     - make signoff on signoff-4's build folder (the ECO stages and after rerun): SIGNOFF FAIL on 13 open nets
+     - -40.3 extracted before the ECO, -4.1 before the threshold-voltage ECO, +5.0 sign-off
+     - 0 sign-off
+     - +1.5 sign-off FF
+     - 0
+     - 0 after the ECO's routing (one attempt); drc pass, 13 opens left by the threshold-voltage ECO
+     - 40,358 final
+   * - signoff-6
+     - af3f816
+     - as signoff-5, with the threshold-voltage swaps on a copy of the routed database: SIGNOFF PASS
+     - +5.0 sign-off
+     - 0 sign-off
+     - +1.5 sign-off FF
+     - 0
+     - 0; drc, routing and lvs pass
+     - 40,358 final
+   * - rc-calibration-4
+     - af3f816
+     - RC on one netlist (signoff-4's global-route and routed databases) with capacitance factors on M4 to M6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 120 paths over 20 ps optimistic without factors; 0 from a factor of 1.17 (worst 17.2 ps)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -344,4 +371,6 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `views-1 <views-1.rst>`_, `ber-sweep <ber-sweep.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `rc-calibration-2 <rc-calibration-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `views-2 <views-2.rst>`_,
-`rc-calibration-3 <rc-calibration-3.rst>`_, `signoff-4 <signoff-4.rst>`_.
+`rc-calibration-3 <rc-calibration-3.rst>`_, `signoff-4 <signoff-4.rst>`_,
+`signoff-5 and signoff-6 <signoff-5.rst>`_,
+`rc-calibration-4 <rc-calibration-4.rst>`_.
