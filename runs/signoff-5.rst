@@ -157,6 +157,17 @@ of 1,000 paths more than 20 ps optimistic, worst 54.7 ps), since it compares
 signoff-4's global-route and routed databases. runs/rc-calibration-4.rst
 re-scores those databases with capacitance factors on M4 to M6.
 
+Release bars on the same database
+=================================
+
+``signoff run signoff/scd.toml --release --out build/signoff/scd-release``
+then ran from the main checkout at commit 8adac9b (whose design and flow
+files are af3f816's) on signoff-6's build folder, 21:10 to 22:12 UTC:
+**SIGNOFF PASS**, 29 checks passed, among them lock (the locked limits
+compared) and record (22 figures equal to ``runs/signoff.csv``); not
+applicable: frozen, antenna, rebuilt, levels, faults. The bars hold on this
+database; it is still not a release, for the reason below.
+
 What this run is not
 ====================
 

@@ -90,8 +90,9 @@ Open (`signoff/pending` holds the one failing check, `correlate`):
   set-up's factors are unchanged. Keeping weak drivers off long nets at
   global route is the other measure named there.
 - No clean-folder `make signoff` of af3f816 has been run, so release 1.0 is
-  still signoff-4 (SIGNOFF FAIL). `signoff run --release` has not passed on
-  a release run.
+  still signoff-4 (SIGNOFF FAIL). `signoff run --release` on signoff-6's
+  build folder gave SIGNOFF PASS (29 checks, lock and record among them;
+  runs/signoff-5.rst), but that build did not begin empty.
 - Margins on signoff-6 are thin: setup +5.0 ps at SS, hold +1.5 ps at FF, and
   the worst slew pin 8 ps under its limit.
 - Detailed routing and the ECO's routing peak at 47.7 to 47.8 GB resident on
