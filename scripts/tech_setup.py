@@ -19,13 +19,19 @@ import sys
 # capacitance of 3,598 nets against their routed length per layer, signoff-1's routed
 # database): M2 0.93, M3 0.94, M6 1.18; M7 takes M6's factor, having too little wire
 # on those nets to fit; M4 (1.03) and M5 (0.97) stay at 1.00, within the fit's spread.
+# Run rc-calibration-4 then scaled the capacitance of M4, M5 and M6 by a further 1.20
+# (M4 1.20, M5 1.20, M6 1.18 x 1.20 = 1.416; M7 stays at 1.18, as scored): global route
+# had read long M4 to M6 nets driven by x1 cells up to 55 ps faster than extraction
+# (coupling that a per-layer figure misses, rc-calibration-3). Re-scored on signoff-4's
+# databases, 1.20 left no path more than 20 ps optimistic (worst 10.5 ps, mean 2.61%),
+# 1.17 left 2.8 ps to spare. The clock-wire estimate takes M5's scaled figures.
 RC_CALIBRATION = {
     "M1": (1.00, 1.00),
     "M2": (1.00, 0.93),
     "M3": (1.00, 0.94),
-    "M4": (1.00, 1.00),
-    "M5": (1.00, 1.00),
-    "M6": (1.00, 1.18),
+    "M4": (1.00, 1.20),
+    "M5": (1.00, 1.20),
+    "M6": (1.00, 1.416),
     "M7": (1.00, 1.18),
     "M8": (1.00, 1.00),
     "M9": (1.00, 1.00),
