@@ -261,17 +261,17 @@ Liberty, kohm/um and fF/um, and via resistance is in kohm.
    * - M4
      - 0.0203083
      - 0.189434
-     - 1.00, 1.00
+     - 1.00, 1.20
      - ``setRC.tcl``
    * - M5
      - 0.0193005
      - 0.171593
-     - 1.00, 1.00
+     - 1.00, 1.20
      - ``setRC.tcl``
    * - M6
      - 0.0118619
      - 0.176146
-     - 1.00, 1.18
+     - 1.00, 1.416
      - ``setRC.tcl``
    * - M7
      - 0.0125311
@@ -313,6 +313,17 @@ those paths against their routed length per layer gave M2 0.93, M3 0.94, M4
 set-up takes 0.93 on M2, 0.94 on M3 and 1.18 on M6 and M7 for capacitance,
 and leaves M4 and M5 at 1.00; with these factors the same comparison gave a
 mean of 1.49% and 76 paths over 20 ps. Resistance stays at the kit's values.
+The optimism left was coupling on long M4 to M6 nets driven by x1 cells
+(``runs/rc-calibration-3.rst``), which a per-layer figure cannot follow net
+by net. The fourth calibration (``runs/rc-calibration-4.rst``) re-scored
+signoff-4's global-route and routed databases with the capacitance of M4, M5
+and M6 multiplied by a further 1.10 to 1.20: at 1.20 no path of the 1,000
+was more than 20 ps optimistic (worst 10.5 ps, mean 2.61%, 314 paths more
+than 20 ps pessimistic); at 1.17 the worst was 17.2 ps. The set-up takes
+1.20, so M4 and M5 have 1.20 and M6 1.416 (1.18 times 1.20); M7, which that
+re-scoring left at 1.18, keeps it. The clock estimate takes M5's figures with
+the factor (0.205912 fF/um). A run with these factors routes a different
+netlist, so its own correlation is the measure (``make correlate``).
 The placement estimate (``set_wire_rc -signal``) is the kit's average and
 takes no factor. To change a factor, edit ``RC_CALIBRATION`` only and name
 the correlation run that gave it in its record.
