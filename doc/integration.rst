@@ -9,6 +9,11 @@ a clean checkout of bd445a5), unless another run is named. The sign-off
 command gave SIGNOFF PASS on signoff-6's final database. That run did not
 begin from an empty build folder, so it is not a release, and the project's
 RC correlation check fails on it; the open items are listed at the end.
+Commit 987dfc1 changed the technology set-up's capacitance factors on M4
+to M6, so the flow of that commit and later builds a different layout,
+which has no sign-off verdict yet (run signoff-7, ``runs/signoff-7.rst``,
+was stopped during the ECO's routing); the views described here are
+signoff-6's.
 
 
 The block
@@ -347,7 +352,9 @@ correlation check.
      - signoff-6
    * - ``correlate``
      - RC: mean 1.83%, 120 of 1,000 paths more than 20 ps optimistic (worst
-       54.7 ps), from coupling on long M4 to M6 nets; stage margins pass
+       54.7 ps), from coupling on long M4 to M6 nets; stage margins pass.
+       With the factors of 987dfc1 (signoff-7): mean 1.72%, 1 path over
+       (24.6 ps)
    * - release
      - no clean-folder run of af3f816 yet; release 1.0 is signoff-4, which
        failed on 9 open nets (the threshold-voltage ECO took the wires off

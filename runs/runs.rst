@@ -345,6 +345,15 @@ route.
      - \-
      - \-
      - 120 paths over 20 ps optimistic without factors; 0 from a factor of 1.17 (worst 17.2 ps)
+   * - signoff-7
+     - 987dfc1
+     - make signoff from a clean checkout with the capacitance factors of rc-calibration-4: stopped during the ECO's routing (DRT-1231 ended attempt 1), no verdict
+     - +10.0 grt, +7.9 extracted before the ECO
+     - 0 grt
+     - +3.3 grt FF, -2.0 extracted before the ECO
+     - 0
+     - 0 after detailed route
+     - 40,475 (53%) at global route; RC 1 of 1,000 paths over 20 ps optimistic (24.6 ps), mean 1.72%
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -373,4 +382,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `views-2 <views-2.rst>`_,
 `rc-calibration-3 <rc-calibration-3.rst>`_, `signoff-4 <signoff-4.rst>`_,
 `signoff-5 and signoff-6 <signoff-5.rst>`_,
-`rc-calibration-4 <rc-calibration-4.rst>`_.
+`rc-calibration-4 <rc-calibration-4.rst>`_,
+`signoff-7 <signoff-7.rst>`_.

@@ -19,12 +19,23 @@ pin within its slew and load limits, IR drop 1.46% and 1.32%, clock-pin slew
 and port skew within their limits. That run is not a release: it reran the
 ECO stages and everything after them in signoff-4's build folder, whose
 earlier stages (synthesis to detailed route) were made from the same files,
-and it did not begin from an empty folder. The block's closure is not
-complete either: the project's RC correlation check (`make correlate`) fails
-on the same run (120 of 1,000 paths more than 20 ps optimistic at global
-route). Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout
-run of bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both
-causes are fixed in af3f816 (runs/signoff-5.rst). signoff-1 (commit 0830483)
+and it did not begin from an empty folder.
+
+Commit 987dfc1 then raised the capacitance factors of M4 to M6 in the
+technology set-up (rc-calibration-4), so the current flow differs from
+signoff-6's in every stage from the clock tree on, and **no sign-off verdict
+exists for it yet**. Its clean-folder run, signoff-7 (runs/signoff-7.rst),
+was stopped during the ECO's routing, because the stages left (about two
+hours) would not have ended in the time available, and has no verdict. Up to the ECO's repair it ran from an
+empty folder at 987dfc1: global route met setup with its 10 ps margin at SS
+on the new, pessimistic estimates, and the extracted routed design before
+the ECO met setup by +7.9 ps at SS (signoff-4: -40.3 ps), with hold
+-2.0 ps at FF left to the ECO (5 hold buffers on its estimates).
+The RC correlation still fails on that run, by one path of 1,000 (24.6 ps
+optimistic against the 20 ps bar; signoff-6: 120 paths, worst 54.7 ps).
+Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
+bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
+are fixed since af3f816 (runs/signoff-5.rst). signoff-1 (commit 0830483)
 failed ir, slack, clocks and electrical; signoff-3 rebuilt the flow with
 their fixes (runs/signoff-3.rst).
 
@@ -56,7 +67,7 @@ through them are estimates.
 | scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-6, `make scan-shift` |
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-6 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-6 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.83%, **120 paths** over 20 ps, worst 54.7 ps (signoff-3: 117, 57.5 ps); coupling on long M4 to M6 nets with x1 drivers (rc-calibration-3); with 1.17 times the capacitance on M4 to M6 the same databases read 0 paths over, worst 17.2 ps, mean 2.28% (rc-calibration-4, no flow run with it) | signoff-6 (signoff-4's global and detailed route), rc-calibration-4 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-4 to -6 without the new factors: 120 paths, worst 54.7 ps | signoff-7 |
 | stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +269.9, +82.5, +33.0 ps) | signoff-6 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (not a clean-folder run; see above); signoff-4, the release run: SIGNOFF FAIL | signoff-6, signoff-4 |
 
@@ -81,23 +92,31 @@ scan-shift, xprop and stage-margin checks. A full `make signoff` from a clean
 checkout has been run and recorded (release 1.0, signoff-4, SIGNOFF FAIL).
 
 Open (`signoff/pending` holds the one failing check, `correlate`):
-- `make correlate` fails on the RC criterion: mean 1.83%, 120 of 1,000 paths
-  more than 20 ps optimistic (worst 54.7 ps), caused by coupling on a few
-  long M4 to M6 nets driven by x1 cells (rc-calibration-3). Re-scored on the
-  same databases, a capacitance factor of 1.17 on M4 to M6 meets both bars
-  (0 paths over, worst 17.2 ps, mean 2.28%) and 1.20 leaves 9.5 ps to spare
-  (rc-calibration-4); no flow has run with either, and the technology
-  set-up's factors are unchanged. Keeping weak drivers off long nets at
-  global route is the other measure named there.
-- No clean-folder `make signoff` of af3f816 has been run, so release 1.0 is
-  still signoff-4 (SIGNOFF FAIL). `signoff run --release` on signoff-6's
-  build folder gave SIGNOFF PASS (29 checks, lock and record among them;
-  runs/signoff-5.rst), but that build did not begin empty.
+- `make correlate` fails on the RC criterion by one path: on signoff-7,
+  with the capacitance factors of rc-calibration-4 in the technology set-up,
+  mean 1.72% and 1 of 1,000 paths more than 20 ps optimistic (24.6 ps; 120
+  paths and 54.7 ps before the factors). The difference sits on one net
+  driven by an x1 cell, which a factor per layer cannot follow; keeping x1
+  drivers off such nets at global route is the measure left
+  (runs/signoff-7.rst).
+- No sign-off verdict for the current flow (987dfc1 and later): signoff-7
+  was stopped during the ECO's routing (runs/signoff-7.rst). The stages it
+  finished are kept in its build folder, and `make signoff` on that folder
+  resumes at the ECO.
+  Release 1.0 is still signoff-4 (SIGNOFF FAIL). `signoff run --release` on
+  signoff-6's build folder (af3f816) gave SIGNOFF PASS (29 checks, lock and
+  record among them; runs/signoff-5.rst), but that build did not begin
+  empty.
 - Margins on signoff-6 are thin: setup +5.0 ps at SS, hold +1.5 ps at FF, and
-  the worst slew pin 8 ps under its limit.
-- Detailed routing and the ECO's routing peak at 47.7 to 47.8 GB resident on
-  this 47 GB machine and run into swap; the ECO's routing took 60 minutes in
-  signoff-5 (one attempt).
+  the worst slew pin 8 ps under its limit. On signoff-7, with the new
+  factors, the extracted setup before the ECO was +7.9 ps (signoff-4:
+  -40.3 ps).
+- Detailed routing and the ECO's routing peak at 47.8 GB resident on this
+  47 GB machine and run into swap (signoff-7: detailed route 106 minutes,
+  ECO routing 65 minutes for an attempt that stopped on DRT-1231). The cause, read from the logs and the router's
+  public source: the router holds up to 1,024 finished clips of its 4,950
+  at once, about 34 MB each, a constant of the router rather than an option
+  or the thread count (runs/signoff-7.rst). Not yet reduced.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
