@@ -85,7 +85,11 @@ folder interrupted once, and its record will say so.
 After the stop, ``ingress.queue_data[112]`` joined ``flow/eco_access.txt``
 (commit 0075697), so the ECO takes the wires off its nets and the first ECO
 routing attempt routes them from scratch, as for the cells that signoff-2
-and signoff-4 named the same way.
+and signoff-4 named the same way. ``make eco-repair`` at d6390dc on the
+run's build folder then kept every earlier stage (same contents) and reran
+the extraction and the ECO (03:30 to 03:42 UTC): the same repair (46
+buffers for 36 slew misses, 5 hold buffers) and 356 nets to route, 4 more
+than before, the listed cell's nets among them.
 
 RC correlation on this run
 ==========================

@@ -102,7 +102,8 @@ Open (`signoff/pending` holds the one failing check, `correlate`):
 - No sign-off verdict for the current flow (987dfc1 and later): signoff-7
   was stopped during the ECO's routing (runs/signoff-7.rst). The stages it
   finished are kept in its build folder, and `make signoff` on that folder
-  resumes at the ECO.
+  resumes at the ECO's routing (the ECO itself was rerun there at d6390dc
+  with the new access list: the same repair, 356 nets to route).
   Release 1.0 is still signoff-4 (SIGNOFF FAIL). `signoff run --release` on
   signoff-6's build folder (af3f816) gave SIGNOFF PASS (29 checks, lock and
   record among them; runs/signoff-5.rst), but that build did not begin
@@ -168,8 +169,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`.ci/run`, which runs `make -j3 test`, took 13.2 minutes from a clean clone
-of commit bd445a5 on this machine, with an empty build folder and only PATH
+`.ci/run`, which runs `make -j3 test`, took 15.3 minutes from a clean clone
+of commit 0075697 on this machine (beside another flow run), with an empty build folder and only PATH
 and an empty HOME in its environment, and passed;
 it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
