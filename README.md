@@ -113,7 +113,7 @@ Open (`signoff/pending` holds the one failing check, `correlate`):
   factors, the extracted setup before the ECO was +7.9 ps (signoff-4:
   -40.3 ps).
 - Detailed routing and the ECO's routing peak at 47.8 GB resident on this
-  47 GB machine and run into swap (signoff-7: detailed route 106 minutes,
+  47 GB machine and run into swap (signoff-7: detailed route 111 minutes,
   ECO routing 65 minutes for an attempt that stopped on DRT-1231). The cause, read from the logs and the router's
   public source: the router holds up to 1,024 finished clips of its 4,950
   at once, about 34 MB each, a constant of the router rather than an option
