@@ -103,6 +103,10 @@ export PD_ECO_HOLD_MARGIN := 5
 # Setup margin of the threshold-voltage ECO on the extracted database after the
 # timing ECO (ps); its swaps move no wire, so its slack is the extracted one
 export PD_ECO_VT_SETUP_MARGIN := 5
+# Hold margin of the same stage at the fast corner (ps): endpoints under it get slower
+# flavours on their paths. On signoff-7's ECO database two launching registers went
+# from LVT to RVT and the worst hold slack rose from -1.3 to +4.7 ps, setup unchanged.
+export PD_ECO_VT_HOLD_MARGIN := 3
 # Percent of the Liberty limits kept free by the slew and load repair on extracted wires
 export PD_ECO_SLEW_MARGIN := 10
 export PD_ECO_CAP_MARGIN := 10
@@ -268,7 +272,7 @@ $(PD_ECO_ODB): $(PD_WORK)/eco_route.sha256
 
 # Extract the routed database after the timing ECO, then swap threshold-voltage flavours
 $(PD_WORK)/eco_vt.sha256: FORCE $(PD_ECO_ODB)
-	$(call pd_stamp,$(PD_ECO_VT_INPUTS),PD_ECO_VT_SETUP_MARGIN=$(PD_ECO_VT_SETUP_MARGIN))
+	$(call pd_stamp,$(PD_ECO_VT_INPUTS),PD_ECO_VT_SETUP_MARGIN=$(PD_ECO_VT_SETUP_MARGIN) PD_ECO_VT_HOLD_MARGIN=$(PD_ECO_VT_HOLD_MARGIN))
 
 $(PD_ECO_VT_ODB): $(PD_WORK)/eco_vt.sha256
 	$(call pd_stage,eco_extract,,,eco_vt_extract,PD_EXTRACT_ODB=$(PD_ECO_ODB) PD_EXTRACT_SPEF=$(PD_ECO_SPEF))
