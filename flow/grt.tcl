@@ -47,6 +47,16 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+
+# Give weak drivers of long wires the next larger drive (flow/weak_drivers.tcl), so
+# that a detailed route longer than its guides costs such a stage half the delay;
+# the timing repair below sees the new cells.
+source $flow_dir/weak_drivers.tcl
+global_route -start_incremental
+weak_drivers::upsize $::env(PD_GRT_WEAK_WIRE_FF) slow $::tech::dont_use
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_weak_drivers.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(PD_HOLD_MARGIN)
 global_route -start_incremental

@@ -83,6 +83,11 @@ export PD_GRT_ADJUST_M2 := 0.45
 export PD_GRT_ADJUST_M3 := 0.40
 export PD_GRT_ADJUST_M4 := 0.20
 export PD_GRT_ADJUST := 0.10
+# A driver of x1 or less with more than this estimated wire, in fF at the slow corner,
+# takes the next larger drive at global route (flow/weak_drivers.tcl). Applied to
+# signoff-7's own databases, 8 fF swapped 1,200 drivers and left no path of the RC
+# correlation more than 20 ps optimistic (worst 10.3 ps, against 24.6 without).
+export PD_GRT_WEAK_WIRE_FF := 8
 # The router's iterations 0 to 2 rip up and reroute the whole design (16 and 15 minutes
 # for the first two on 12 threads in route-5); later ones work only around the markers.
 # Iteration 1 left 6,221 violations in route-5. The route ends after iteration 12 and
@@ -140,7 +145,8 @@ PD_CTS_SETTINGS := PD_CTS_CLUSTER_SIZE=$(PD_CTS_CLUSTER_SIZE) PD_CTS_CLUSTER_DIA
 	PD_CTS_REGISTER_SPAN=$(PD_CTS_REGISTER_SPAN) PD_CTS_MEMORY_LEAD_LEVELS=$(PD_CTS_MEMORY_LEAD_LEVELS)
 PD_GRT_SETTINGS := PD_GRT_ADJUST_M2=$(PD_GRT_ADJUST_M2) PD_GRT_ADJUST_M3=$(PD_GRT_ADJUST_M3) \
 	PD_GRT_ADJUST_M4=$(PD_GRT_ADJUST_M4) PD_GRT_ADJUST=$(PD_GRT_ADJUST) PD_HOLD_MARGIN=$(PD_HOLD_MARGIN) \
-	PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN)
+	PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) \
+	PD_GRT_WEAK_WIRE_FF=$(PD_GRT_WEAK_WIRE_FF)
 PD_DRT_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER)
 PD_ROUTE_SETTINGS := PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
@@ -149,7 +155,7 @@ PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/scan_enable.tcl flow/constr
 	$(PD_SDC) $(wildcard constraints/scd_common.sdc) $(foreach macro,$(PD_MACROS),$(PD_KIT)/lib/NLDM/$(macro).lib)
 PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl $(PD_SDC) $(wildcard constraints/scd_common.sdc)
 PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
-PD_GRT_INPUTS := flow/grt.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
+PD_GRT_INPUTS := flow/grt.tcl flow/weak_drivers.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
 PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_MAX_WIRE=$(PD_ECO_MAX_WIRE) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
