@@ -56,6 +56,10 @@ global_route -start_incremental
 weak_drivers::upsize $::env(PD_GRT_WEAK_WIRE_FF) slow $::tech::dont_use
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(PD_WORK)/congestion_weak_drivers.rpt
+# The estimator lists the nets of each swapped cell as invalid, and the repair then
+# refuses to start (EST-0104, inconsistent parasitics state). Only an estimate from
+# placement empties that list, so one runs before the global-route estimate.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(PD_HOLD_MARGIN)
