@@ -346,14 +346,14 @@ route.
      - \-
      - 120 paths over 20 ps optimistic without factors; 0 from a factor of 1.17 (worst 17.2 ps)
    * - signoff-7
-     - 987dfc1
-     - make signoff from a clean checkout with the capacitance factors of rc-calibration-4: stopped during the ECO's routing (DRT-1231 ended attempt 1), no verdict
-     - +10.0 grt, +7.9 extracted before the ECO
-     - 0 grt
-     - +3.3 grt FF, -2.0 extracted before the ECO
+     - 987dfc1 to 05dce5f
+     - make signoff from a clean checkout with the capacitance factors of rc-calibration-4, interrupted twice (ECO routing, then the hold step of the threshold-voltage ECO) and resumed on its folder: SIGNOFF PASS, 28 checks
+     - +10.0 grt, +7.9 extracted before the ECO, +8.1 sign-off
+     - 0 sign-off
+     - +3.3 grt FF, -2.0 before the ECO, -1.3 after its routing, +4.7 sign-off FF
      - 0
-     - 0 after detailed route
-     - 40,475 (53%) at global route; RC 1 of 1,000 paths over 20 ps optimistic (24.6 ps), mean 1.72%
+     - 0 after detailed route and after the ECO's routing; drc, routing and lvs pass
+     - 40,475 (53%) at global route, 20,651 um2 of cells final; RC 1 of 1,000 paths over 20 ps optimistic (24.6 ps), mean 1.72%; stage margins pass
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs

@@ -11,65 +11,62 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 ![placement of runs signoff-4 to signoff-6: data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/placed.png)
 
 The RTL is frozen, and so is the outline: core 390.960 x 194.400 um, die
-395.280 x 198.720 um (78,550 um2). Run signoff-6 (runs/signoff-5.rst),
-`make -j6 signoff` at commit af3f816, gave **SIGNOFF PASS** (27 checks
-passed, none failed): timing met in both modes at every corner (setup
-+5.0 ps at SS, hold +1.5 ps at FF), no open net, DRC and LVS clean, every
-pin within its slew and load limits, IR drop 1.46% and 1.32%, clock-pin slew
-and port skew within their limits. That run is not a release: it reran the
-ECO stages and everything after them in signoff-4's build folder, whose
-earlier stages (synthesis to detailed route) were made from the same files,
-and it did not begin from an empty folder.
+395.280 x 198.720 um (78,550 um2). Run signoff-7 (runs/signoff-7.rst) gave
+**SIGNOFF PASS** (28 checks passed, none failed) on the current flow's
+stages at commits 987dfc1 to 05dce5f: timing met in both modes at every
+corner (setup +8.1 ps at SS, hold +4.7 ps at FF), no open net, DRC and LVS
+clean, every pin within its slew and load limits, IR drop 1.46% and 1.32%,
+clock-pin slew 43.7 ps and port skew 29.9 ps. It is `make signoff` begun
+from an empty build folder at 987dfc1, interrupted twice and resumed on the
+same folder (once during the ECO's routing, once to add a hold step to the
+threshold-voltage ECO, which had left hold at -1.3 ps at FF), with the
+figures recorded by `signoff run --record` in a run of its own
+(`runs/signoff.csv`). It has not been run as a release.
 
-Commit 987dfc1 then raised the capacitance factors of M4 to M6 in the
-technology set-up (rc-calibration-4), so the current flow differs from
-signoff-6's in every stage from the clock tree on, and **no sign-off verdict
-exists for it yet**. Its clean-folder run, signoff-7 (runs/signoff-7.rst),
-was stopped during the ECO's routing, because the stages left (about two
-hours) would not have ended in the time available, and has no verdict. Up to the ECO's repair it ran from an
-empty folder at 987dfc1: global route met setup with its 10 ps margin at SS
-on the new, pessimistic estimates, and the extracted routed design before
-the ECO met setup by +7.9 ps at SS (signoff-4: -40.3 ps), with hold
--2.0 ps at FF left to the ECO (5 hold buffers on its estimates).
-The RC correlation still fails on that run, by one path of 1,000 (24.6 ps
-optimistic against the 20 ps bar; signoff-6: 120 paths, worst 54.7 ps).
+The block is not closed: the RC correlation fails on signoff-7 by one path
+of 1,000 (24.6 ps optimistic against the 20 ps bar; mean 1.72%), while the
+stage margins pass. The measure for it, a stronger drive for x1 cells on
+long wires at global route (commits f8e2ddc and 31de38e), was judged on
+signoff-7's own databases and left no path over 20 ps (worst 10.3 ps). Its
+full run, signoff-8, is under way and has no result yet.
 Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
 bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
-are fixed since af3f816 (runs/signoff-5.rst). signoff-1 (commit 0830483)
-failed ir, slack, clocks and electrical; signoff-3 rebuilt the flow with
-their fixes (runs/signoff-3.rst).
+are fixed since af3f816 (runs/signoff-5.rst). signoff-6 (af3f816) gave
+SIGNOFF PASS on signoff-4's build folder before the capacitance factors of
+987dfc1. signoff-1 (commit 0830483) failed ir, slack, clocks and electrical;
+signoff-3 rebuilt the flow with their fixes (runs/signoff-3.rst).
 
 ## Targets and results
 
-Figures name their runs (`runs/runs.rst`). signoff-6 figures are the
-sign-off command's on that run's final database, or the flow's where marked,
-at commit af3f816; signoff-4 figures are those of commit bd445a5, whose
-stages up to detailed route signoff-6 shares. Timing of the macros rests on their typical-only views, so paths
+Figures name their runs (`runs/runs.rst`). signoff-7 figures are the
+sign-off command's on that run's final database, or the flow's and the
+project's checks' where marked, at commits 987dfc1 to 05dce5f; signoff-4
+figures are those of commit bd445a5. Timing of the macros rests on their typical-only views, so paths
 through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +5.0 ps at SS in func, +56.1 ps in shift (the flow's extraction: -40.3 ps before the timing ECO, -4.1 ps before the threshold-voltage ECO) | signoff-6 |
-| hold | met | **met** in both modes at every corner: +1.5 ps at FF | signoff-6 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +8.1 ps at SS in func, +65.6 ps in shift (the flow's extraction: +7.9 ps before the timing ECO, +8.1 ps after it) | signoff-7 |
+| hold | met | **met** in both modes at every corner: +4.7 ps at FF (the flow's extraction: -1.3 ps after the ECO's routing, before the threshold-voltage ECO's hold step) | signoff-7 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
 | slices | 2 to 4 | 3 | bench (CAP register) |
-| instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 152,375 logic cells in the final database | signoff-6 |
-| utilization | 53% | 52.99% at the frozen outline, 53.1% placed with taps and repairs (40,358 um2 final) | signoff-6, `make check-layout` |
+| instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 153,090 placed cells in the final database | signoff-7 |
+| utilization | 53% | 52.99% at the frozen outline, 53.26% placed with taps and repairs (20,651 um2 of cells final) | signoff-7, `make check-layout` |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
-| SLVT share | at most 35% | 10.5% of logic cells (16,023 of 152,375) | signoff-6, `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-6 |
-| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 311.9 ps at SS of 320 ps; worst load 20.8 fF of 23.04 fF), every port buffered (signoff-4: 1 slew pin) | signoff-6 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 49.2 ps clock-pin slew at TT (signoff-1: 110.5 ps), port skew 29.2 ps at SS on `clk`, **pass** | signoff-6 |
-| power | | 181.7 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-6 |
-| static IR drop | 2% per rail | 1.46% VDD (9.2 mV at syndrome memory `banks[2]`), 1.32% VSS (signoff-1: 15.3%, 13.5%), **pass** | signoff-6 |
-| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-6, `make scan-shift` |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-6 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-6 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-4 to -6 without the new factors: 120 paths, worst 54.7 ps | signoff-7 |
-| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +269.9, +82.5, +33.0 ps) | signoff-6 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (not a clean-folder run; see above); signoff-4, the release run: SIGNOFF FAIL | signoff-6, signoff-4 |
+| SLVT share | at most 35% | 10.5% of logic cells (16,107 of 153,090) | signoff-7, `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-7 |
+| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 301.9 ps at SS of 320 ps; worst load 20.06 fF of 23.04 fF), every port buffered | signoff-7 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 43.7 ps clock-pin slew at TT (signoff-1: 110.5 ps), port skew 29.9 ps at SS on `clk`, **pass** | signoff-7 |
+| power | | 181.9 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-7 |
+| static IR drop | 2% per rail | 1.46% VDD (9.22 mV at syndrome memory `banks[2]`), 1.32% VSS (signoff-1: 15.3%, 13.5%), **pass** | signoff-7 |
+| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-7, `make scan-shift` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-7 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-7 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-4 to -6 without the capacitance factors: 120 paths, worst 54.7 ps; the drive measure judged on signoff-7's databases: 0 paths, worst 10.3 ps (not a run of the flow) | signoff-7 |
+| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +239.3, +80.3, +18.4 ps) | signoff-7 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (a clean-folder run interrupted twice and resumed; no release run); signoff-4, the release run: SIGNOFF FAIL | signoff-7, signoff-4 |
 
 ## Closed and open
 
@@ -81,43 +78,50 @@ with its guide and a record that it holds nothing of the block, with
 calibrated layer capacitances; synthesis and constraints by mode; floorplan,
 macro and pin placement, power grid, scan with a designed scan-enable tree,
 placement, clock tree, global and detailed routing, antenna check, fill, the
-timing ECO and a threshold-voltage ECO, final database, GDS and the hand-off
+timing ECO and a threshold-voltage ECO for setup, slew and hold, final database, GDS and the hand-off
 views with their load checks and the pin order as scripted stages; the
 integration notes; `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py`,
 `scripts/xprop_sim.sh` and `tb/unit/run_tables.sh`, each seen to fail on a
-damaged input. Every check of the sign-off command passes on signoff-6
-(SIGNOFF PASS at af3f816), the four classes that signoff-1 failed (ir, slack,
+damaged input. Every check of the sign-off command passes on signoff-7
+(SIGNOFF PASS, the current flow up to 05dce5f, recorded in
+`runs/signoff.csv`), the four classes that signoff-1 failed (ir, slack,
 clocks, electrical) among them, as do the project's check-layout,
-scan-shift, xprop and stage-margin checks. A full `make signoff` from a clean
-checkout has been run and recorded (release 1.0, signoff-4, SIGNOFF FAIL).
+scan-shift, xprop and stage-margin checks on that run. A full `make
+signoff` from a clean checkout without interruption has been run and
+recorded once (release 1.0, signoff-4, SIGNOFF FAIL).
 
 Open (`signoff/pending` holds the one failing check, `correlate`):
 - `make correlate` fails on the RC criterion by one path: on signoff-7,
   with the capacitance factors of rc-calibration-4 in the technology set-up,
   mean 1.72% and 1 of 1,000 paths more than 20 ps optimistic (24.6 ps; 120
   paths and 54.7 ps before the factors). The difference sits on one net
-  driven by an x1 cell, which a factor per layer cannot follow; keeping x1
-  drivers off such nets at global route is the measure left
-  (runs/signoff-7.rst).
-- No sign-off verdict for the current flow (987dfc1 and later): signoff-7
-  was stopped during the ECO's routing (runs/signoff-7.rst). The stages it
-  finished are kept in its build folder, and `make signoff` on that folder
-  resumes at the ECO's routing (the ECO itself was rerun there at d6390dc
-  with the new access list: the same repair, 356 nets to route).
-  Release 1.0 is still signoff-4 (SIGNOFF FAIL). `signoff run --release` on
-  signoff-6's build folder (af3f816) gave SIGNOFF PASS (29 checks, lock and
-  record among them; runs/signoff-5.rst), but that build did not begin
-  empty.
-- Margins on signoff-6 are thin: setup +5.0 ps at SS, hold +1.5 ps at FF, and
-  the worst slew pin 8 ps under its limit. On signoff-7, with the new
-  factors, the extracted setup before the ECO was +7.9 ps (signoff-4:
-  -40.3 ps).
+  driven by an x1 cell, which a factor per layer cannot follow. The measure,
+  a stronger drive for cells of x1 or less with more than 8 fF of estimated
+  wire at global route (`flow/weak_drivers.tcl`, commits f8e2ddc and
+  31de38e; 1,230 cells in signoff-8), gave no path over 20 ps (worst
+  10.3 ps) when applied to signoff-7's own databases, which keeps that
+  run's detailed routes, so it is a judgement, not a result.
+- signoff-8, the full run with that measure, began from global route on a
+  copy of signoff-7's earlier stages (the same content stamps) and has no
+  result yet; `make signoff` on its build folder resumes at the first stage
+  that did not finish. Its global route was started twice: the first
+  stopped at the timing repair after the swaps (EST-0104), which 31de38e
+  mends.
+- No release since 1.0 (signoff-4, SIGNOFF FAIL). signoff-7 gave SIGNOFF
+  PASS but was interrupted twice and has not been run as a release
+  (`signoff run --release`, which compares with the record and must run on
+  its own).
+- Margins on signoff-7 are thin: setup +8.1 ps at SS, hold +4.7 ps at FF
+  (both from the flow's own extraction, which sign-off matched to the
+  0.1 ps), and the worst slew pin 18 ps under its limit.
 - Detailed routing and the ECO's routing peak at 47.8 GB resident on this
-  47 GB machine and run into swap (signoff-7: detailed route 111 minutes,
-  ECO routing 65 minutes for an attempt that stopped on DRT-1231). The cause, read from the logs and the router's
-  public source: the router holds up to 1,024 finished clips of its 4,950
-  at once, about 34 MB each, a constant of the router rather than an option
-  or the thread count (runs/signoff-7.rst). Not yet reduced.
+  47 GB machine and run into swap (signoff-7: detailed route 111 minutes;
+  ECO routing 65 minutes for an attempt that stopped on DRT-1231 and 64
+  minutes for the one that ended clean, with 8.7 GB of the process in
+  swap). The cause, read from the logs and the router's public source: the
+  router holds up to 1,024 finished clips of its 4,950 at once, about 34 MB
+  each, a constant of the router rather than an option or the thread count
+  (runs/signoff-7.rst). Not yet reduced.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
