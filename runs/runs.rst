@@ -354,6 +354,15 @@ route.
      - 0
      - 0 after detailed route and after the ECO's routing; drc, routing and lvs pass
      - 40,475 (53%) at global route, 20,651 um2 of cells final; RC 1 of 1,000 paths over 20 ps optimistic (24.6 ps), mean 1.72%; stage margins pass
+   * - signoff-8
+     - 31de38e
+     - make signoff with stronger drivers on long wires at global route (1,230 swaps), from global route on a copy of signoff-7's earlier stages: running, no result yet
+     - +10.1 grt
+     - 0 grt
+     - +3.1 grt FF
+     - 0
+     - \-
+     - 40,496 (53%) at global route
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -383,4 +392,4 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `rc-calibration-3 <rc-calibration-3.rst>`_, `signoff-4 <signoff-4.rst>`_,
 `signoff-5 and signoff-6 <signoff-5.rst>`_,
 `rc-calibration-4 <rc-calibration-4.rst>`_,
-`signoff-7 <signoff-7.rst>`_.
+`signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_.

@@ -1,0 +1,59 @@
+=====================================================================
+signoff-8: make signoff with stronger drivers on long wires (running)
+=====================================================================
+
+signoff-8 is the full run of the measure for the RC correlation: at global
+route, each signal net whose driver has a drive of x1 or less and more than
+8 fF of estimated wire at SS gets the next larger drive of its function,
+threshold voltage and pins (``flow/weak_drivers.tcl``, commits f8e2ddc and
+31de38e; the judgement on signoff-7's databases is in ``signoff-7.rst``).
+It has **no result yet**: this record holds the stages that have finished.
+
+How it runs
+===========
+
+The build folder was made from a copy of signoff-7's stages up to the clock
+tree (technology set-up, synthesis, floorplan, placement, clock tree and
+their content stamps). Their inputs are the same in both commits, so ``make``
+kept them, and every stage from global route on runs here from committed
+files. ``make -j6 signoff SIGNOFF_FLAGS="--record --release"`` runs it; the
+sign-off command takes ``--record`` and ``--release`` only in separate runs
+(signoff-7), so its record will be written by ``signoff run --record`` in a
+run of its own.
+
+1. 27 December 05:11 UTC, ``make grt`` at f8e2ddc: the repair of slew and load
+   and the swaps ran, and the timing repair after them stopped with
+   EST-0104 (inconsistent parasitics state). The estimator keeps the nets of
+   cells swapped outside the repair in a list that only an estimate from
+   placement empties; commit 31de38e runs one before the global-route
+   estimate. On signoff-7's global-route database the repair then ran.
+2. 06:07 UTC, ``make -j6 signoff`` at 31de38e from global route on.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - technology set-up to clock tree
+     - signoff-7's (same content stamps): 137,404 cells after synthesis;
+       setup +10.0 ps SS and hold +9.8 ps FF after the tree
+     - \-
+   * - global route
+     - no overflow; before repair setup -245.2 ps and TNS -18.8 ns at SS, as
+       signoff-7; 1,064 slew and 74 load misses: 2,303 buffers and 249
+       resizes, as signoff-7. Drive swaps: 2,467 nets of drivers of x1 or
+       less carry more than 8 fF of wire; 1,230 drivers take the next larger
+       drive, 1,237 have none allowed; legalizing them moved cells by 44 um in
+       all (at most 0.5 um). Setup repair on 367 endpoints (signoff-7: 547):
+       52 buffers, 179 resizes, +10.1 ps at SS; hold repair on 1,471
+       endpoints: 1,941 hold buffers, +3.1 ps at FF; 17 pins over the slew
+       limit at the end (worst 494 ps, as signoff-7; the ECO repairs them);
+       40,496 um2 (53%)
+     - 102 min, beside signoff-7's sign-off
+   * - detailed route
+     - started at 07:55 UTC
+     - running

@@ -28,7 +28,9 @@ of 1,000 (24.6 ps optimistic against the 20 ps bar; mean 1.72%), while the
 stage margins pass. The measure for it, a stronger drive for x1 cells on
 long wires at global route (commits f8e2ddc and 31de38e), was judged on
 signoff-7's own databases and left no path over 20 ps (worst 10.3 ps). Its
-full run, signoff-8, is under way and has no result yet.
+full run, signoff-8 (runs/signoff-8.rst), is under way and has no result
+yet: its global route swapped 1,230 drivers and met setup (+10.1 ps at SS)
+and hold (+3.1 ps at FF) on its estimates, as signoff-7's did.
 Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
 bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
 are fixed since af3f816 (runs/signoff-5.rst). signoff-6 (af3f816) gave
@@ -173,9 +175,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`.ci/run`, which runs `make -j3 test`, took 15.3 minutes from a clean clone
-of commit 0075697 on this machine (beside another flow run), with an empty build folder and only PATH
-and an empty HOME in its environment, and passed;
+`.ci/run`, which runs `make -j3 test`, took 16.8 minutes from a clean clone
+of commit 6d492f6 on this machine (beside a global-route run), with an empty
+build folder and only PATH and an empty HOME in its environment, and passed;
 it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
 four-state checks, the flow through placement, `signoff run --early` on the
