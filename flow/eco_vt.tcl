@@ -93,11 +93,11 @@ foreach name [lsort -unique $slew_pins] {
 # -1.3 ps after it. A slower flavour of a cell on such a path adds delay without a
 # wire moving. For each endpoint under the margin, the cells that drive its worst hold
 # path, the launching register included, are tried from the one with the most setup
-# slack down: SLVT takes LVT and LVT takes RVT (the slowest of the kit's three). A swap stays only if the endpoint's
-# hold slack rises, the worst setup slack at the slow corner stays at or above the
-# smaller of its value before and the setup margin, the worst hold slack does not fall
-# below the smaller of its value before and the endpoint's new slack, and no pin goes
-# over its slew limit; otherwise it is undone.
+# slack down: SLVT takes LVT and LVT takes RVT (the slowest of the kit's three). A
+# swap stays only if the endpoint's hold slack rises, the worst setup slack at the
+# slow corner stays at or above the smaller of its value before and the setup margin,
+# the worst hold slack does not fall below the smaller of its value before and the
+# endpoint's new slack, and no pin goes over its slew limit; otherwise it is undone.
 set slower_flavour [dict create SL L L R]
 proc flavour_of {master_name} {
   regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour
