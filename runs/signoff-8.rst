@@ -27,7 +27,10 @@ run of its own.
    cells swapped outside the repair in a list that only an estimate from
    placement empties; commit 31de38e runs one before the global-route
    estimate. On signoff-7's global-route database the repair then ran.
-2. 06:07 UTC, ``make -j6 signoff`` at 31de38e from global route on.
+2. 06:07 UTC, ``make -j6 signoff`` at 31de38e from global route on. During
+   its detailed route the checkout moved to 7be113f, which changes only
+   documents and a comment in ``flow/eco_vt.tcl``; that stage has not run
+   yet and reads the file when it starts.
 
 Stages
 ======
