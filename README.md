@@ -160,11 +160,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 
     make synth            # build/scd/1_synth.v and the synthesis reports
     make place            # floorplan, power grid, scan and placement to build/scd/3_place.odb
-    make cts grt          # clock tree, global routing with repair
+    make cts grt          # clock tree, global routing with repair and stronger drivers on long wires
     make drt route        # detailed routing; antenna check and repair, fill
     make eco-repair       # extraction and timing repair of the routed database
     make eco              # then detailed routing of the nets that the repair changed
-    make eco-vt           # extraction again, and threshold-voltage swaps only (no wire moves)
+    make eco-vt           # extraction again, and threshold-voltage swaps only for setup, slew and hold (no wire moves)
     make finish gds       # final database, netlist, DEF, SPEF and GDS
     make views            # hand-off views in build/scd/views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode
     make pin-order        # doc/pin_order.rst from the final database (PIN_ORDER_SOURCE names its run)
