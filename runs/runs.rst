@@ -361,7 +361,7 @@ route.
      - 0 grt
      - +3.1 grt FF
      - 0
-     - \-
+     - 0 after detailed route
      - 40,496 (53%) at global route
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%

@@ -58,5 +58,14 @@ Stages
        40,496 um2 (53%)
      - 102 min, beside signoff-7's sign-off
    * - detailed route
-     - started at 07:55 UTC
+     - 52,492, 9,672, 6,915, 204, 13 and 0 violations after iterations 0 to
+       5 at 12 threads (signoff-7: 52,075 to 0 in the same six); peak
+       47.7 GB resident, up to 16 GB of the machine in swap; wrote
+       ``5_2_drt.odb`` at 09:38 UTC
+     - 103 min
+   * - antenna check, fill
+     - no antenna violation; wrote ``5_2_route.odb`` at 09:41 UTC
+     - 3 min
+   * - extraction before the ECO
+     - started at 09:41 UTC
      - running
