@@ -357,9 +357,9 @@ route.
    * - signoff-8
      - 31de38e
      - make signoff with stronger drivers on long wires at global route (1,230 swaps), from global route on a copy of signoff-7's earlier stages: running, no result yet
-     - +10.1 grt
+     - +10.1 grt, +12.6 extracted before the ECO
      - 0 grt
-     - +3.1 grt FF
+     - +3.1 grt FF, +0.2 extracted before the ECO
      - 0
      - 0 after detailed route
      - 40,496 (53%) at global route

@@ -67,5 +67,6 @@ Stages
      - no antenna violation; wrote ``5_2_route.odb`` at 09:41 UTC
      - 3 min
    * - extraction before the ECO
-     - started at 09:41 UTC
-     - running
+     - setup **+12.6 ps** at SS (signoff-7: +7.9 ps), hold +0.2 ps at FF
+       (signoff-7: -2.0 ps); the ECO's repair started at 09:47 UTC
+     - 6 min

@@ -30,8 +30,10 @@ long wires at global route (commits f8e2ddc and 31de38e), was judged on
 signoff-7's own databases and left no path over 20 ps (worst 10.3 ps). Its
 full run, signoff-8 (runs/signoff-8.rst), is under way and has no result
 yet: its global route swapped 1,230 drivers and met setup (+10.1 ps at SS)
-and hold (+3.1 ps at FF) on its estimates, as signoff-7's did, and its
-detailed route ended with 0 violations.
+and hold (+3.1 ps at FF) on its estimates, as signoff-7's did; its
+detailed route ended with 0 violations, and its extracted routed design
+before the ECO meets setup by +12.6 ps at SS (signoff-7: +7.9 ps) and hold
+by +0.2 ps at FF.
 Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
 bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
 are fixed since af3f816 (runs/signoff-5.rst). signoff-6 (af3f816) gave
@@ -106,10 +108,10 @@ Open (`signoff/pending` holds the one failing check, `correlate`):
   run's detailed routes, so it is a judgement, not a result.
 - signoff-8, the full run with that measure, began from global route on a
   copy of signoff-7's earlier stages (the same content stamps) and has no
-  result yet: global route, detailed route (0 violations), antenna check
-  and fill have finished. `make -j6 signoff SIGNOFF_FLAGS=--record` on its
-  build folder resumes at the first stage that did not finish (the
-  extraction before the ECO). Its global route was started twice: the first
+  result yet: global route, detailed route (0 violations), antenna check,
+  fill and the extraction before the ECO have finished. `make -j6 signoff
+  SIGNOFF_FLAGS=--record` on its build folder resumes at the first stage
+  that did not finish (the ECO's repair). Its global route was started twice: the first
   stopped at the timing repair after the swaps (EST-0104), which 31de38e
   mends.
 - No release since 1.0 (signoff-4, SIGNOFF FAIL). signoff-7 gave SIGNOFF
