@@ -70,3 +70,21 @@ Stages
      - setup **+12.6 ps** at SS (signoff-7: +7.9 ps), hold +0.2 ps at FF
        (signoff-7: -2.0 ps); the ECO's repair started at 09:47 UTC
      - 6 min
+
+RC correlation on this run
+==========================
+
+``scripts/correlate_rc.tcl`` compares the global-route database with the
+routed database before the ECO and its extraction, which were final at
+09:47 UTC; it ran beside the flow on this run's files (its own output
+folder, 09:47 to 09:56 UTC):
+
+.. code-block:: text
+
+    correlate_rc: 1000 paths compared, mean difference 1.48% (signed +1.44%), 0 more than 20 ps optimistic
+    correlate_rc:   sched.flipq.lane_index[10]$_SDFFE_PP0P_/D   extracted 809.8 ps, global route 803.7 ps, optimistic 6.1 ps
+    rc correlation: PASS mean 1.48% worst optimistic 6.1 ps
+
+signoff-7 read 1 path over 20 ps (24.6 ps) and a mean of 1.72% on the same
+criterion. The stage margins and the sign-off verdict of this run are not
+measured yet.

@@ -33,7 +33,9 @@ yet: its global route swapped 1,230 drivers and met setup (+10.1 ps at SS)
 and hold (+3.1 ps at FF) on its estimates, as signoff-7's did; its
 detailed route ended with 0 violations, and its extracted routed design
 before the ECO meets setup by +12.6 ps at SS (signoff-7: +7.9 ps) and hold
-by +0.2 ps at FF.
+by +0.2 ps at FF. On its own databases the RC correlation **passes**:
+mean 1.48%, no path over 20 ps (worst 6.1 ps); its sign-off verdict and
+stage margins are not measured yet.
 Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
 bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
 are fixed since af3f816 (runs/signoff-5.rst). signoff-6 (af3f816) gave
@@ -69,7 +71,7 @@ through them are estimates.
 | scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-7, `make scan-shift` |
 | coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-7 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-7 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-4 to -6 without the capacitance factors: 120 paths, worst 54.7 ps; the drive measure judged on signoff-7's databases: 0 paths, worst 10.3 ps (not a run of the flow) | signoff-7 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | signoff-7: mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-8, with stronger drivers on long wires: mean 1.48%, **0 paths** (worst 6.1 ps), **pass**, on a run that has no sign-off verdict yet | signoff-7, signoff-8 |
 | stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +239.3, +80.3, +18.4 ps) | signoff-7 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (a clean-folder run interrupted twice and resumed; no release run); signoff-4, the release run: SIGNOFF FAIL | signoff-7, signoff-4 |
 
@@ -104,8 +106,9 @@ Open (`signoff/pending` holds the one failing check, `correlate`):
   a stronger drive for cells of x1 or less with more than 8 fF of estimated
   wire at global route (`flow/weak_drivers.tcl`, commits f8e2ddc and
   31de38e; 1,230 cells in signoff-8), gave no path over 20 ps (worst
-  10.3 ps) when applied to signoff-7's own databases, which keeps that
-  run's detailed routes, so it is a judgement, not a result.
+  10.3 ps) when applied to signoff-7's own databases, and on signoff-8's
+  own global-route and routed databases it passes (mean 1.48%, worst
+  6.1 ps). It stays open until signoff-8 signs off with it.
 - signoff-8, the full run with that measure, began from global route on a
   copy of signoff-7's earlier stages (the same content stamps) and has no
   result yet: global route, detailed route (0 violations), antenna check,
