@@ -2,13 +2,13 @@
 Polmont-SCD integration notes
 =============================
 
-Figures on this page come from run signoff-7 (``runs/signoff-7.rst``):
-``make signoff`` begun from an empty build folder at commit 987dfc1,
-interrupted twice and resumed on the same folder up to commit 05dce5f,
-unless another run is named. The sign-off command gave SIGNOFF PASS on its
-final database, and the views described here are that run's. It has not
-been run as a release, and the project's RC correlation check fails on it
-by one path; the open items are listed at the end.
+Figures on this page come from run signoff-8 (``runs/signoff-8.rst``):
+``make signoff`` on the flow of commit 31de38e, its stages up to the clock
+tree those of run signoff-7 (the same content stamps), stopped once in the
+ECO's routing and resumed on the same build folder, unless another run is
+named. The sign-off command gave SIGNOFF PASS on its final database, the
+project's correlation checks pass on it, and the views described here are
+that run's. The open items are listed at the end.
 
 
 The block
@@ -20,7 +20,7 @@ the west edge and hands 128-bit payload words to the client framer on the east
 edge, and it is configured through an APB4 slave on the south edge. The die is
 a 2:1 rectangle of 395.280 x 198.720 um (78,550 um2) around a core of 390.960
 x 194.400 um, filled to 52.99% by about 153,000 standard cells and 18 memory
-macros (run signoff-7). Six ``fakeram7_256x256`` data macros stand in a row
+macros (run signoff-8). Six ``fakeram7_256x256`` data macros stand in a row
 along the north edge, and twelve ``fakeregfile_64x64`` syndrome macros along
 the middle of the south edge. Signals use M1 to M7, and M8 and M9 carry power only. The
 functions of the ports and registers are specified in *Polmont-SCD
@@ -177,7 +177,7 @@ mean arrival of all registers of that clock, with the sign-off command's
 the layout at hand, so the block's own insertion delay is charged to neither
 side.
 
-.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-7 (ps)
+.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-8 (ps)
    :header-rows: 1
 
    * - Clock
@@ -185,9 +185,9 @@ side.
      - TT
      - FF
    * - ``clk``
-     - 335.4
-     - 266.9
-     - 232.7
+     - 337.1
+     - 268.3
+     - 233.9
    * - ``pclk``
      - 64.1
      - 50.7
@@ -195,12 +195,12 @@ side.
 
 At the top level, add the mean arrival to the time at which your clock edge
 reaches the block's clock pin. At SS an ingress input can therefore reach its
-pin up to 335.4 + 650 = 985.4 ps after the launching ``clk`` edge reaches
+pin up to 337.1 + 650 = 987.1 ps after the launching ``clk`` edge reaches
 the ``clk`` pin. The minimum of 0 means that an input must hold its value
 until the edge reaches the block's registers on average, and that an output
 holds its value until then. The registers at the ports lie close to the mean,
-within 29.9 ps of it on ``clk`` (limit 50 ps) and 2.7 ps on ``pclk`` at SS
-(run signoff-7; 29.2 and 2.9 ps in signoff-6, 26.9 and 2.6 ps in signoff-1).
+within 31.1 ps of it on ``clk`` (limit 50 ps) and 2.7 ps on ``pclk`` at SS
+(run signoff-8; 29.9 and 2.7 ps in signoff-7, 26.9 and 2.6 ps in signoff-1).
 
 
 Power
@@ -224,8 +224,8 @@ top. The figure uses the cell power of the sustained workload and, for the
 memories, the power of their Liberty models (5.4 mW of clock-pin energy for
 each syndrome memory, 2.7 mW for each data memory) plus the specification's
 assumption of 1.5 mW for each syndrome memory and 4 mW for each data memory.
-In run signoff-7 the block drew 181.9 mW at SS, 127.6 mW of it in the
-memories (181.7 mW in signoff-6, 180.9 and 128.1 mW in signoff-1), and the
+In run signoff-8 the block drew 181.9 mW at SS, 127.6 mW of it in the
+memories (181.9 mW in signoff-7, 180.9 and 128.1 mW in signoff-1), and the
 drop was 1.46% on VDD (9.22 mV, at syndrome memory ``banks[2]``) and 1.32%
 on VSS (8.3 mV, at ``banks[10]``). The current is not uniform: in signoff-6
 the twelve syndrome memories along the south edge drew about 131 mA of the
@@ -320,8 +320,8 @@ final database after the ECO stage.
 The views stage reads every view back and fails if one does not load: the
 LEF's pins must equal the database's, each model must agree with flat timing
 within 5 ps on one ingress, one egress and one APB path (runs views-1,
-views-2, signoff-4, signoff-6 and signoff-7; on signoff-7's final database
-they agree to 0.00 ps),
+views-2, signoff-4, signoff-6, signoff-7 and signoff-8; on signoff-8's
+final database they agree to 0.00 ps),
 and
 each SDC must read with no unmatched object.
 
@@ -338,24 +338,24 @@ Pin order
 Pending items
 =============
 
-These items stand open after run signoff-7. Every check of the sign-off
-command passes there; ``signoff/pending`` holds only the project's own
-correlation check.
+These items stand open after run signoff-8. Every check of the sign-off
+command passes there, also as release 1.1 (``signoff run --release``, 29
+checks with the record), and so do the project's own checks; nothing is
+pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - signoff-7
-   * - ``correlate``
-     - RC: mean 1.72%, 1 of 1,000 paths more than 20 ps optimistic
-       (24.6 ps, one net driven by an x1 cell); stage margins pass. A
-       stronger drive for x1 cells on long wires at global route is in the
-       flow since f8e2ddc; its full run, signoff-8, has no result yet
-   * - release
-     - none since release 1.0 (signoff-4, SIGNOFF FAIL on 9 open nets and
-       one slew pin, both fixed in af3f816); signoff-7 was interrupted
-       twice and has not been run as a release
+     - signoff-8
    * - margins
-     - setup +8.1 ps at SS, hold +4.7 ps at FF, worst slew 301.9 ps of
-       320 ps
+     - setup +12.2 ps at SS, hold +3.1 ps at FF, worst slew 289.3 ps of
+       320 ps, port skew 31.1 ps of 50 ps on ``clk``; the block has not
+       been timed flat inside a chip, so hold inside it at your level is
+       not measured
+   * - run history
+     - the stages up to the clock tree are signoff-7's (same content
+       stamps), and the run was stopped once in the ECO's routing and
+       resumed on its build folder
+   * - bump map
+     - the IR-drop figure rests on the bump map described under Power

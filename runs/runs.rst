@@ -356,13 +356,13 @@ route.
      - 40,475 (53%) at global route, 20,651 um2 of cells final; RC 1 of 1,000 paths over 20 ps optimistic (24.6 ps), mean 1.72%; stage margins pass
    * - signoff-8
      - 31de38e
-     - make signoff with stronger drivers on long wires at global route (1,230 swaps), from global route on a copy of signoff-7's earlier stages: running, no result yet
-     - +10.1 grt, +12.6 extracted before the ECO
-     - 0 grt
-     - +3.1 grt FF, +0.2 extracted before the ECO
+     - make signoff with stronger drivers on long wires at global route (1,230 swaps), from global route on a copy of signoff-7's earlier stages, stopped once in the ECO routing and resumed: **SIGNOFF PASS**, 28 checks, and as release 1.1 (--release), 29 checks; RC correlation pass (mean 1.48%, worst 6.1 ps), stage margins pass
+     - +10.1 grt, +12.6 extracted before the ECO, +12.2 sign-off
      - 0
-     - 0 after detailed route
-     - 40,496 (53%) at global route
+     - +3.1 grt FF, +0.2 extracted before the ECO, +3.1 sign-off
+     - 0
+     - 0 (sign-off drc pass)
+     - 40,496 (53%) at global route; 20,670 um2 of cells final
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs

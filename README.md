@@ -11,69 +11,61 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 ![placement of runs signoff-4 to signoff-6: data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/placed.png)
 
 The RTL is frozen, and so is the outline: core 390.960 x 194.400 um, die
-395.280 x 198.720 um (78,550 um2). Run signoff-7 (runs/signoff-7.rst) gave
-**SIGNOFF PASS** (28 checks passed, none failed) on the current flow's
-stages at commits 987dfc1 to 05dce5f: timing met in both modes at every
-corner (setup +8.1 ps at SS, hold +4.7 ps at FF), no open net, DRC and LVS
-clean, every pin within its slew and load limits, IR drop 1.46% and 1.32%,
-clock-pin slew 43.7 ps and port skew 29.9 ps. It is `make signoff` begun
-from an empty build folder at 987dfc1, interrupted twice and resumed on the
-same folder (once during the ECO's routing, once to add a hold step to the
-threshold-voltage ECO, which had left hold at -1.3 ps at FF), with the
-figures recorded by `signoff run --record` in a run of its own
-(`runs/signoff.csv`). It has not been run as a release.
-
-The block is not closed: the RC correlation fails on signoff-7 by one path
-of 1,000 (24.6 ps optimistic against the 20 ps bar; mean 1.72%), while the
-stage margins pass. The measure for it, a stronger drive for x1 cells on
-long wires at global route (commits f8e2ddc and 31de38e), was judged on
-signoff-7's own databases and left no path over 20 ps (worst 10.3 ps). Its
-full run, signoff-8 (runs/signoff-8.rst), is under way and has no result
-yet: its global route swapped 1,230 drivers and met setup (+10.1 ps at SS)
-and hold (+3.1 ps at FF) on its estimates, as signoff-7's did; its
-detailed route ended with 0 violations, and its extracted routed design
-before the ECO meets setup by +12.6 ps at SS (signoff-7: +7.9 ps) and hold
-by +0.2 ps at FF. On its own databases the RC correlation **passes**:
-mean 1.48%, no path over 20 ps (worst 6.1 ps); its sign-off verdict and
-stage margins are not measured yet.
-Release 1.0 (git tag `v1.0`) remains run signoff-4, a clean-checkout run of
-bd445a5 that gave SIGNOFF FAIL on 9 open nets and one slew pin; both causes
-are fixed since af3f816 (runs/signoff-5.rst). signoff-6 (af3f816) gave
-SIGNOFF PASS on signoff-4's build folder before the capacitance factors of
-987dfc1. signoff-1 (commit 0830483) failed ir, slack, clocks and electrical;
-signoff-3 rebuilt the flow with their fixes (runs/signoff-3.rst).
+395.280 x 198.720 um (78,550 um2). Run signoff-8 (runs/signoff-8.rst) gave
+**SIGNOFF PASS** (28 checks passed, none failed) on the flow of commit
+31de38e (the later commits up to 165b409 change documents and a comment), with
+both correlations passing in the same `make signoff`: timing met in both
+modes at every corner (setup +12.2 ps at SS, hold +3.1 ps at FF), no open
+net, DRC and LVS clean, every pin within its slew and load limits, IR drop
+1.46% and 1.32%, clock-pin slew 44.0 ps and port skew 31.1 ps; the RC
+correlation with a mean of 1.48% and no path more than 20 ps optimistic
+(worst 6.1 ps), and the stage margins with the worst endpoints at +238.7,
++79.4 and +7.2 ps against 256, 85 and 58 ps. Its figures are recorded by
+`signoff run --record` (`runs/signoff.csv`). Its stages up to the clock tree
+are those of signoff-7 (the same content stamps, kept by make); every stage
+from global route on ran once from committed files, in one make stopped in
+the ECO's routing and resumed on the same build folder. The run before it,
+signoff-7, also gave SIGNOFF PASS but failed the RC correlation by one path
+(24.6 ps); signoff-8 adds stronger drivers on long wires at global route.
+Release 1.1 (git tag `v1.1`, commit 233d160) is signoff-8's release run,
+`signoff run --release` on its final database: **SIGNOFF PASS**, 29 checks
+with the record compared. Release 1.0 (git tag `v1.0`) was run signoff-4, a
+clean-checkout run of bd445a5 that gave SIGNOFF FAIL on 9 open nets and one
+slew pin, both fixed since af3f816 (runs/signoff-5.rst). signoff-1 (commit
+0830483) failed ir, slack, clocks and electrical; signoff-3 rebuilt the flow
+with their fixes (runs/signoff-3.rst).
 
 ## Targets and results
 
-Figures name their runs (`runs/runs.rst`). signoff-7 figures are the
+Figures name their runs (`runs/runs.rst`). signoff-8 figures are the
 sign-off command's on that run's final database, or the flow's and the
-project's checks' where marked, at commits 987dfc1 to 05dce5f; signoff-4
+project's checks' where marked, on the flow of commit 31de38e; signoff-4
 figures are those of commit bd445a5. Timing of the macros rests on their typical-only views, so paths
 through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +8.1 ps at SS in func, +65.6 ps in shift (the flow's extraction: +7.9 ps before the timing ECO, +8.1 ps after it) | signoff-7 |
-| hold | met | **met** in both modes at every corner: +4.7 ps at FF (the flow's extraction: -1.3 ps after the ECO's routing, before the threshold-voltage ECO's hold step) | signoff-7 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +12.2 ps at SS in func, +58.4 ps in shift (the flow's extraction: +12.6 ps before the timing ECO, +12.2 ps after it) | signoff-8 |
+| hold | met | **met** in both modes at every corner: +3.1 ps at FF (the flow's extraction: +1.3 ps after the ECO's routing, +3.1 ps after the threshold-voltage ECO's hold step) | signoff-8 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
 | slices | 2 to 4 | 3 | bench (CAP register) |
-| instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 153,090 placed cells in the final database | signoff-7 |
-| utilization | 53% | 52.99% at the frozen outline, 53.26% placed with taps and repairs (20,651 um2 of cells final) | signoff-7, `make check-layout` |
+| instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 153,046 placed cells in the final database | signoff-8 |
+| utilization | 53% | 52.99% at the frozen outline, 53.29% placed with taps and repairs (20,670 um2 of cells final) | signoff-8, `make check-layout` |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
-| SLVT share | at most 35% | 10.5% of logic cells (16,107 of 153,090) | signoff-7, `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-7 |
-| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 301.9 ps at SS of 320 ps; worst load 20.06 fF of 23.04 fF), every port buffered | signoff-7 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 43.7 ps clock-pin slew at TT (signoff-1: 110.5 ps), port skew 29.9 ps at SS on `clk`, **pass** | signoff-7 |
-| power | | 181.9 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-7 |
-| static IR drop | 2% per rail | 1.46% VDD (9.22 mV at syndrome memory `banks[2]`), 1.32% VSS (signoff-1: 15.3%, 13.5%), **pass** | signoff-7 |
-| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-7, `make scan-shift` |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-7 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-7 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | signoff-7: mean 1.72%, **1 path** over 20 ps (24.6 ps into `data[2].port.ram_addr[3]`, one `OR3x1`-driven net 16.1 fF extracted against 11.8 fF estimated); signoff-8, with stronger drivers on long wires: mean 1.48%, **0 paths** (worst 6.1 ps), **pass**, on a run that has no sign-off verdict yet | signoff-7, signoff-8 |
-| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +239.3, +80.3, +18.4 ps) | signoff-7 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (a clean-folder run interrupted twice and resumed; no release run); signoff-4, the release run: SIGNOFF FAIL | signoff-7, signoff-4 |
+| SLVT share | at most 35% | 10.5% of logic cells (16,041 of 153,046) | signoff-8, `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-8 |
+| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 289.3 ps at SS of 320 ps; worst load 20.11 fF of 23.04 fF), every port buffered | signoff-8 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 44.0 ps clock-pin slew at TT (signoff-1: 110.5 ps), port skew 31.1 ps at SS on `clk`, **pass** | signoff-8 |
+| power | | 181.9 mW at SS on the bench's workload, 127.6 mW of it in the memories' models and assumptions | signoff-8 |
+| static IR drop | 2% per rail | 1.46% VDD (9.22 mV at syndrome memory `banks[2]`), 1.32% VSS (signoff-1: 15.3%, 13.5%), **pass** | signoff-8 |
+| scan | full scan, 8 chains | 18,039 SDFH flops in 8 chains of 2,254 or 2,255, 2 lockup latches; the shift simulation passes on the final netlist | signoff-8, `make scan-shift` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-8 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 1.48%, **0 paths** over 20 ps (worst 6.1 ps), **pass**, with stronger drivers on long wires at global route (signoff-7 without them: mean 1.72%, 1 path, 24.6 ps) | signoff-8, `make correlate` |
+| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 85 and 58 ps: **pass** (worst +238.7, +79.4, +7.2 ps) | signoff-8, `make correlate` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, and as release 1.1 with `--release`, 29 checks with the record | signoff-8 |
 
 ## Closed and open
 
@@ -89,49 +81,31 @@ timing ECO and a threshold-voltage ECO for setup, slew and hold, final database,
 views with their load checks and the pin order as scripted stages; the
 integration notes; `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py`,
 `scripts/xprop_sim.sh` and `tb/unit/run_tables.sh`, each seen to fail on a
-damaged input. Every check of the sign-off command passes on signoff-7
-(SIGNOFF PASS, the current flow up to 05dce5f, recorded in
-`runs/signoff.csv`), the four classes that signoff-1 failed (ir, slack,
-clocks, electrical) among them, as do the project's check-layout,
-scan-shift, xprop and stage-margin checks on that run. A full `make
-signoff` from a clean checkout without interruption has been run and
-recorded once (release 1.0, signoff-4, SIGNOFF FAIL).
+damaged input. Every check of the sign-off command passes on signoff-8
+(SIGNOFF PASS, recorded in `runs/signoff.csv`, and released as 1.1), the
+four classes that signoff-1 failed (ir, slack, clocks, electrical) among
+them, as do the project's check-layout, scan-shift, xprop and both
+correlation checks (RC and stage margins) in the same `make signoff`. The
+RC correlation, which failed on signoff-7 by one path, passes with the
+stronger drive for cells of x1 or less on long wires at global route
+(`flow/weak_drivers.tcl`). `signoff/pending` is empty and removed.
 
-Open (`signoff/pending` holds the one failing check, `correlate`):
-- `make correlate` fails on the RC criterion by one path: on signoff-7,
-  with the capacitance factors of rc-calibration-4 in the technology set-up,
-  mean 1.72% and 1 of 1,000 paths more than 20 ps optimistic (24.6 ps; 120
-  paths and 54.7 ps before the factors). The difference sits on one net
-  driven by an x1 cell, which a factor per layer cannot follow. The measure,
-  a stronger drive for cells of x1 or less with more than 8 fF of estimated
-  wire at global route (`flow/weak_drivers.tcl`, commits f8e2ddc and
-  31de38e; 1,230 cells in signoff-8), gave no path over 20 ps (worst
-  10.3 ps) when applied to signoff-7's own databases, and on signoff-8's
-  own global-route and routed databases it passes (mean 1.48%, worst
-  6.1 ps). It stays open until signoff-8 signs off with it.
-- signoff-8, the full run with that measure, began from global route on a
-  copy of signoff-7's earlier stages (the same content stamps) and has no
-  result yet: global route, detailed route (0 violations), antenna check,
-  fill and the extraction before the ECO have finished. `make -j6 signoff
-  SIGNOFF_FLAGS=--record` on its build folder resumes at the first stage
-  that did not finish (the ECO's repair). Its global route was started twice: the first
-  stopped at the timing repair after the swaps (EST-0104), which 31de38e
-  mends.
-- No release since 1.0 (signoff-4, SIGNOFF FAIL). signoff-7 gave SIGNOFF
-  PASS but was interrupted twice and has not been run as a release
-  (`signoff run --release`, which compares with the record and must run on
-  its own).
-- Margins on signoff-7 are thin: setup +8.1 ps at SS, hold +4.7 ps at FF
+Open:
+- signoff-8 is not one uninterrupted run from an empty folder: its stages
+  up to the clock tree were copied from signoff-7's folder (make kept them,
+  their content stamps being the same), and the make was stopped once in
+  the ECO's routing and resumed. The last full run from an empty folder
+  without interruption is signoff-4 (release 1.0).
+- Margins on signoff-8 are thin: setup +12.2 ps at SS, hold +3.1 ps at FF
   (both from the flow's own extraction, which sign-off matched to the
-  0.1 ps), and the worst slew pin 18 ps under its limit.
-- Detailed routing and the ECO's routing peak at 47.8 GB resident on this
-  47 GB machine and run into swap (signoff-7: detailed route 111 minutes;
-  ECO routing 65 minutes for an attempt that stopped on DRT-1231 and 64
-  minutes for the one that ended clean, with 8.7 GB of the process in
-  swap). The cause, read from the logs and the router's public source: the
-  router holds up to 1,024 finished clips of its 4,950 at once, about 34 MB
-  each, a constant of the router rather than an option or the thread count
-  (runs/signoff-7.rst). Not yet reduced.
+  0.1 ps), the worst slew pin 31 ps under its limit and port skew 31.1 ps
+  of 50 ps.
+- Detailed routing and the ECO's routing peak at 47.7 GB resident on this
+  47 GB machine and run into swap (signoff-8: detailed route 103 minutes,
+  ECO routing 66 minutes). The cause, read from the logs and the router's
+  public source: the router holds up to 1,024 finished clips of its 4,950
+  at once, about 34 MB each, a constant of the router rather than an option
+  or the thread count (runs/signoff-7.rst). Not yet reduced.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
@@ -183,8 +157,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
     make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`.ci/run`, which runs `make -j3 test`, took 16.8 minutes from a clean clone
-of commit 6d492f6 on this machine (beside a global-route run), with an empty
+`.ci/run`, which runs `make -j3 test`, took 20.7 minutes from a clean clone
+of commit 233d160 on this machine (beside a sign-off run), with an empty
 build folder and only PATH and an empty HOME in its environment, and passed;
 it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
