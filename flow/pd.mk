@@ -101,6 +101,13 @@ export PD_DRT_ECO_END_ITER := 12
 # The router's memory grew to 46 GB at 8 threads (route-3) and 40 GB at 14 (route-1),
 # so it does not follow the thread count, and the run takes 12 of the 15 cores.
 PD_ROUTE_THREADS := 12
+# The ECO's routing runs under jemalloc, which hands freed memory back between the
+# router's batches of clips: on signoff-8's repaired database it wrote a byte-identical
+# database in 41 minutes of routing against 59 with the C library's allocator, and held
+# 2.7 GB between iterations against 43 GB (runs/router-memory-1.rst). Each batch still
+# peaks near 45 GB. The main detailed route has not been run with it yet.
+PD_ECO_ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+PD_ECO_ROUTE_MALLOC_CONF := background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 
 # ECO settings
 export PD_ECO_SETUP_MARGIN := 5
@@ -264,10 +271,12 @@ $(PD_WORK)/eco_route.sha256: FORCE $(PD_ECO_REPAIR_ODB)
 $(PD_ECO_ODB): $(PD_WORK)/eco_route.sha256
 	@mkdir -p $(PD_DIR) $(PD_WORK)
 	@rm -f $(PD_WORK)/eco_route_cells.txt $(PD_WORK)/eco_drc.rpt $(PD_WORK)/eco_route-*.log
+	@test -r $(PD_ECO_ROUTE_MALLOC) || { echo "pd: $(PD_ECO_ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	@for attempt in 1 2 3 4; do \
 		echo "pd: eco_route attempt $$attempt from $(PD_NETLIST)"; \
 		log=$(PD_WORK)/eco_route-$$attempt.log; \
-		if PD_ECO_ROUTE_LOG=$$log QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init \
+		if PD_ECO_ROUTE_LOG=$$log LD_PRELOAD=$(PD_ECO_ROUTE_MALLOC) MALLOC_CONF=$(PD_ECO_ROUTE_MALLOC_CONF) \
+			QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init \
 			-threads $(PD_ROUTE_THREADS) -exit flow/eco_route.tcl > $$log 2>&1; then \
 			cp $$log $(PD_WORK)/eco_route.log; break; fi; \
 		tail -5 $$log; \

@@ -363,6 +363,15 @@ route.
      - 0
      - 0 (sign-off drc pass)
      - 40,496 (53%) at global route; 20,670 um2 of cells final
+   * - router-memory-1
+     - 31de38e
+     - signoff-8's ECO routing again under jemalloc: byte-identical database, 40.6 min of routing against 59.3, 2.7 GB between iterations against 43 GB, peak per batch near 45 GB unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (same markers as signoff-8)
+     - \-
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -392,4 +401,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `rc-calibration-3 <rc-calibration-3.rst>`_, `signoff-4 <signoff-4.rst>`_,
 `signoff-5 and signoff-6 <signoff-5.rst>`_,
 `rc-calibration-4 <rc-calibration-4.rst>`_,
-`signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_.
+`signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
+`router-memory-1 <router-memory-1.rst>`_.

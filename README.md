@@ -105,7 +105,13 @@ Open:
   ECO routing 66 minutes). The cause, read from the logs and the router's
   public source: the router holds up to 1,024 finished clips of its 4,950
   at once, about 34 MB each, a constant of the router rather than an option
-  or the thread count (runs/signoff-7.rst). Not yet reduced.
+  or the thread count (runs/signoff-7.rst). The ECO's routing now
+  runs under jemalloc (`flow/pd.mk`), which on signoff-8's database wrote the same
+  database byte for byte in 41 minutes of routing instead of 59 and hands
+  the memory back between batches (2.7 GB between iterations against
+  43 GB), but each batch still peaks near 45 GB (runs/router-memory-1.rst).
+  The main detailed route has not been run with it. Not yet within the
+  machine with margin.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
@@ -135,7 +141,8 @@ Open:
 
 The build needs the machine's installed tools: the sign-off command `signoff`
 (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD,
-OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, jemalloc
+(Debian package libjemalloc2, for the ECO's routing), Yosys with
 `read_slang`, KLayout, Verilator 5, Icarus Verilog, Python 3 and GNU make.
 
 ## Use
