@@ -105,7 +105,8 @@ PD_ROUTE_THREADS := 12
 # router's batches of clips: on signoff-8's repaired database it wrote a byte-identical
 # database in 41 minutes of routing against 59 with the C library's allocator, and held
 # 2.7 GB between iterations against 43 GB (runs/router-memory-1.rst). Each batch still
-# peaks near 45 GB. The main detailed route has not been run with it yet.
+# peaks near 45 GB. The main detailed route keeps the C library's allocator: only its
+# iteration 0 has been compared under jemalloc (same violations, 18.8 against 30.4 minutes).
 PD_ECO_ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 PD_ECO_ROUTE_MALLOC_CONF := background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 

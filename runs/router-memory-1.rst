@@ -48,7 +48,17 @@ from fragmentation) was memory freed but held by the allocator. The peak
 within one batch, about 45 GB, is live data of the router's batch of up to
 1,024 clips, and jemalloc does not change it.
 
+The main detailed route (``flow/route.tcl`` at 12 threads on signoff-8's
+``5_1_grt.odb``) was then started the same way, outputs in a scratch
+folder, 14:42 UTC, and stopped at 15:07, early in its iteration 1, for lack
+of time: its iteration 0 gave the same progress lines as signoff-8's (to
+52,492 violations) in 18.8 minutes against 30.4, and held 3.4 GB at its end
+against 45.0 GB; the router's own peak read 47.8 GB against 47.7 GB, and
+the largest sample 44.4 GB resident with under 1 GB swapped. Whether it
+writes the same database was not measured.
+
 Decision: the ECO's routing runs under jemalloc from this record on
 (``flow/pd.mk``, ``PD_ECO_ROUTE_MALLOC``); its stamp does not change, since
-the database that it writes is the same. The main detailed route has not
-been run with it, and the peak per batch stays near the machine's memory.
+the database that it writes is the same. The main detailed route stays on
+the C library's allocator until a full run of it under jemalloc has been
+compared, and the peak per batch stays near the machine's memory in both.

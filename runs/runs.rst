@@ -365,7 +365,7 @@ route.
      - 40,496 (53%) at global route; 20,670 um2 of cells final
    * - router-memory-1
      - 31de38e
-     - signoff-8's ECO routing again under jemalloc: byte-identical database, 40.6 min of routing against 59.3, 2.7 GB between iterations against 43 GB, peak per batch near 45 GB unchanged
+     - signoff-8's ECO routing again under jemalloc: byte-identical database, 40.6 min of routing against 59.3, 2.7 GB between iterations against 43 GB, peak per batch near 45 GB unchanged; the main route's iteration 0 under it: same 52,492 violations in 18.8 min against 30.4 (stopped there)
      - \-
      - \-
      - \-

@@ -110,8 +110,10 @@ Open:
   database byte for byte in 41 minutes of routing instead of 59 and hands
   the memory back between batches (2.7 GB between iterations against
   43 GB), but each batch still peaks near 45 GB (runs/router-memory-1.rst).
-  The main detailed route has not been run with it. Not yet within the
-  machine with margin.
+  The main detailed route's iteration 0 under jemalloc matched signoff-8's
+  to the violation count in 18.8 minutes instead of 30.4; a full main route
+  with it has not been run, so that stage keeps the C library's allocator.
+  Not yet within the machine with margin.
 - The IR-drop figure rests on the stated bump map (`signoff/scd.power.toml`),
   which the chip's floorplan must give at least.
 - The instance count is near three times the first estimate of 48,000 (see
