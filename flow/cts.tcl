@@ -6,6 +6,7 @@ read_db $::env(PD_PLACE_ODB)
 source $flow_dir/corners.tcl
 source $flow_dir/constraints.tcl
 source $::env(PD_TECH)/rc.tcl
+source $flow_dir/rc_calibration.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
 set block [ord::get_db_block]

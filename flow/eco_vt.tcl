@@ -14,6 +14,7 @@ source $flow_dir/corners.tcl
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
 source $::env(PD_TECH)/rc.tcl
+source $flow_dir/rc_calibration.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
 # The global router follows every master swap; without its incremental mode the swap

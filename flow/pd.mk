@@ -170,9 +170,9 @@ PD_DRT_SETTINGS := PD_DRT_END_ITER=$(PD_DRT_END_ITER) MALLOC_CONF=$(PD_ROUTE_MAL
 PD_ROUTE_SETTINGS := PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	$(PD_NETLIST) $(PD_TECH)/tech.tcl $(PD_TECH)/tracks.tcl $(foreach macro,$(PD_MACROS),$(PD_KIT)/lef/$(macro).lef)
-PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/scan_enable.tcl flow/constraints.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl \
+PD_PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/scan_enable.tcl flow/constraints.tcl $(PD_WORK)/floorplan.sha256 $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl flow/rc_calibration.tcl \
 	$(PD_SDC) $(wildcard constraints/scd_common.sdc) $(foreach macro,$(PD_MACROS),$(PD_KIT)/lib/NLDM/$(macro).lib)
-PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl $(PD_SDC) $(wildcard constraints/scd_common.sdc)
+PD_TIMING_INPUTS := flow/corners.tcl flow/constraints.tcl $(PD_TECH)/tech.tcl $(PD_TECH)/rc.tcl flow/rc_calibration.tcl $(PD_SDC) $(wildcard constraints/scd_common.sdc)
 PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
 PD_GRT_INPUTS := flow/grt.tcl flow/weak_drivers.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)

@@ -18,6 +18,7 @@ foreach macro {fakeram7_256x256 fakeregfile_64x64} {
 }
 source $flow_dir/constraints.tcl
 source $::env(PD_TECH)/rc.tcl
+source $flow_dir/rc_calibration.tcl
 set_dont_use $::tech::dont_use
 set_routing_layers -signal $::env(PD_SIGNAL_LAYERS) -clock $::env(PD_CLOCK_LAYERS)
 

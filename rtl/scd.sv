@@ -168,6 +168,7 @@ module scd #(
   logic [2:0]     ing_slot;
   logic           ing_slot_valid;
   logic           ing_hold;
+  logic           ing_flush_wait;
   logic           ing_wr_valid;
   logic [2:0]     ing_wr_slot;
   logic [7:0]     ing_wr_addr;
@@ -239,6 +240,7 @@ module scd #(
     .ing_next_pair_ok(ing_next_pair_ok),
     .ing_next_grant(ing_next_grant),
     .ing_hold(ing_hold),
+    .ing_flush_wait(ing_flush_wait),
     .ing_wr_valid(ing_wr_valid),
     .ing_wr_slot(ing_wr_slot),
     .ing_wr_addr(ing_wr_addr),
@@ -413,6 +415,7 @@ module scd #(
     .ing_slot(ing_slot),
     .ing_slot_valid(ing_slot_valid),
     .ing_hold(ing_hold),
+    .ing_flush_wait(ing_flush_wait),
     .ing_rmw_valid(ing_rmw_valid),
     .ing_rmw_slot(ing_rmw_slot),
     .ing_rmw_octet(ing_rmw_octet),

@@ -112,10 +112,12 @@ module scd_dispatch #(
     endcase
   endfunction
 
-  // unpack the octet: bank b holds rows b and b + 4
+  // Unpack the octet: bank b holds rows b and b + 4. S5 is no part of a weak
+  // row's code, so only a strong row counts it as an error.
   for (genvar i = 0; i < 8; i++) begin : gen_unpack
     assign in_syndrome[i] = rd_data[i % 4][32*(i/4)+:28];
-    assign in_nonzero[i] = |in_syndrome[i];
+    assign in_nonzero[i] = (|in_syndrome[i][scd_pkg::SYN_S5-1:0]) || in_syndrome[i][scd_pkg::SYN_PARITY]
+                        || (strong_row(rd_tag[1:0], 3'(i)) && (|in_syndrome[i][scd_pkg::SYN_PARITY-1:scd_pkg::SYN_S5]));
   end
 
   // read the two oldest octets from the ring

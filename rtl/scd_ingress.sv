@@ -22,6 +22,7 @@ module scd_ingress (
   output logic                 ing_next_pair_ok,
   input  logic                 ing_next_grant,
   input  logic                 ing_hold,
+  input  logic                 ing_flush_wait,
 
   output logic                 ing_wr_valid,
   output logic [2:0]           ing_wr_slot,
@@ -51,6 +52,7 @@ module scd_ingress (
 
   localparam int CREDIT_START_DELAY = 16;
   localparam int BUFFER_BEATS = 8;
+  localparam int LINE_IDLE_CYCLES = 256;
 
   // pin registers
   logic [127:0] pin_data;
@@ -94,6 +96,10 @@ module scd_ingress (
   logic start_block;
   logic framing_mid_block;
   logic framing_lost;
+  logic flush_abandon;
+  logic abandon;
+  logic [$clog2(LINE_IDLE_CYCLES)-1:0] idle_count;
+  logic line_idle;
   logic last_beat;
   logic [128:0] second_entry;
   logic [128:0] third_entry;
@@ -277,6 +283,22 @@ module scd_ingress (
   end
 
   assign framing_mid_block = !buffer_empty && block_active && head_sync;
+
+  // count cycles without a beat at the pins
+  always_ff @(posedge clk) begin
+    if (rst || pin_valid) begin
+      idle_count <= '0;
+    end else if (!line_idle) begin
+      idle_count <= idle_count + 1'b1;
+    end
+  end
+
+  assign line_idle = (idle_count == '1);
+
+  // A flush that waits for a block whose line has stopped abandons that block,
+  // as a framing error would, so that the complete blocks before it can leave.
+  assign flush_abandon = ing_flush_wait && block_active && buffer_empty && line_idle;
+  assign abandon = framing_mid_block || flush_abandon;
   assign framing_lost = !buffer_empty && !block_active && in_sync && !head_sync && may_start;
   assign start_block = !buffer_empty && !block_active && head_sync && may_start;
   assign take_beat = (!buffer_empty && block_active && !head_sync && space_ok) || start_block;
@@ -303,7 +325,7 @@ module scd_ingress (
       grant_pending <= 1'b0;
       ing_next_req <= 1'b0;
     end else begin
-      if (framing_mid_block || framing_lost) begin
+      if (abandon || framing_lost) begin
         chain_ok <= 1'b0;
       end else if (early_request || last_beat) begin
         chain_ok <= 1'b1;
@@ -317,7 +339,7 @@ module scd_ingress (
         in_sync <= 1'b1;
       end
 
-      if (framing_mid_block) begin
+      if (abandon) begin
         block_active <= 1'b0;
         beat_index <= 9'd0;
       end else if (last_beat) begin
@@ -359,7 +381,7 @@ module scd_ingress (
       block_slot <= 3'd0;
     end else begin
       ing_blk_start <= start_block;
-      ing_abort <= framing_mid_block;
+      ing_abort <= abandon;
       cnt_framing <= framing_mid_block || framing_lost;
       if (start_block) begin
         ing_blk_pair_ok <= chain_ok;
@@ -524,16 +546,16 @@ module scd_ingress (
       pending_low <= 1'b0;
       pending_high <= 1'b0;
     end else begin
-      if (beat_valid && ing_blk_pair_ok && !framing_mid_block && (beat_index_held[4:0] == 5'd30)) begin
+      if (beat_valid && ing_blk_pair_ok && !abandon && (beat_index_held[4:0] == 5'd30)) begin
         pending_low <= 1'b1;
-      end else if (framing_mid_block && (hold_low_slot == block_slot)) begin
+      end else if (abandon && (hold_low_slot == block_slot)) begin
         pending_low <= 1'b0;
       end else if (rmw_accepted && !select_high) begin
         pending_low <= 1'b0;
       end
-      if (beat_valid && ing_blk_pair_ok && !framing_mid_block && (beat_index_held[4:0] == 5'd31)) begin
+      if (beat_valid && ing_blk_pair_ok && !abandon && (beat_index_held[4:0] == 5'd31)) begin
         pending_high <= 1'b1;
-      end else if (framing_mid_block && (hold_high_slot == block_slot)) begin
+      end else if (abandon && (hold_high_slot == block_slot)) begin
         pending_high <= 1'b0;
       end else if (rmw_accepted && select_high) begin
         pending_high <= 1'b0;

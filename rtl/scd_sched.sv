@@ -24,6 +24,7 @@ module scd_sched #(
   output logic [2:0]                              ing_slot,
   output logic                                    ing_slot_valid,
   output logic                                    ing_hold,
+  output logic                                    ing_flush_wait,
 
   // ingress row syndromes
   input  logic                                    ing_rmw_valid,
@@ -154,6 +155,7 @@ module scd_sched #(
     .cfg_flush_pulse(cfg_flush_pulse),
     .flush_busy(flush_busy),
     .ing_hold(ing_hold),
+    .ing_flush_wait(ing_flush_wait),
     .ing_blk_start(ing_blk_start),
     .ing_blk_pair_ok(ing_blk_pair_ok),
     .ing_blk_mode(ing_blk_mode),

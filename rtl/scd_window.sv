@@ -11,6 +11,7 @@ module scd_window #(
   input  logic        cfg_flush_pulse,
   output logic        flush_busy,
   output logic        ing_hold,
+  output logic        ing_flush_wait,
 
   // ingress
   input  logic        ing_blk_start,
@@ -595,6 +596,7 @@ module scd_window #(
   assign ing_slot_valid = ing_own;
   assign flush_busy = (flush_state != FLUSH_IDLE);
   assign ing_hold = (flush_state == FLUSH_RUN);
+  assign ing_flush_wait = (flush_state == FLUSH_WAIT);
 
   // interlock checks
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ proc setting {name default} {
 
 set script_file [file normalize [info script]]
 set tech_dir [setting PD_TECH build/tech]
+set calibration_file [file normalize [file join [file dirname [info script]] .. flow rc_calibration.tcl]]
 set sdc_file [setting PD_SDC constraints/scd_func.sdc]
 set grt_odb [setting PD_GRT_ODB build/scd/5_1_grt.odb]
 # The routed database before the ECO has the netlist of global route, so both sessions
@@ -227,6 +228,7 @@ proc run_grt {paths} {
     error "$::grt_odb holds no global routes"
   }
   source $::tech_dir/rc.tcl
+  source $::calibration_file
   set_routing_layers -signal [setting PD_SIGNAL_LAYERS M2-M7] -clock [setting PD_CLOCK_LAYERS M4-M7]
   estimate_parasitics -global_routing
 
@@ -305,7 +307,7 @@ proc give_up {message} {
 }
 
 # Check the inputs
-foreach file [list $tech_dir/tech.tcl $tech_dir/rc.tcl $sdc_file $grt_odb $final_odb $final_spef] {
+foreach file [list $tech_dir/tech.tcl $tech_dir/rc.tcl $calibration_file $sdc_file $grt_odb $final_odb $final_spef] {
   if {![file readable $file]} {
     give_up "cannot read $file"
   }

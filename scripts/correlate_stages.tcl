@@ -9,6 +9,7 @@ proc setting {name default} {
 
 set script_file [file normalize [info script]]
 set tech_dir [setting PD_TECH build/tech]
+set calibration_file [file normalize [file join [file dirname [info script]] .. flow rc_calibration.tcl]]
 set sdc_file [setting PD_SDC constraints/scd_func.sdc]
 set final_odb [setting PD_FINAL_ODB build/scd/final.odb]
 set final_spef [setting PD_FINAL_SPEF build/scd/final.spef]
@@ -141,6 +142,7 @@ proc run_routed {} {
 proc run_stage {stage endpoints} {
   load_design $::stage_odb($stage) [expr {$stage ne "place"}]
   source $::tech_dir/rc.tcl
+  source $::calibration_file
   set_routing_layers -signal [setting PD_SIGNAL_LAYERS M2-M7] -clock [setting PD_CLOCK_LAYERS M4-M7]
   if {$stage eq "grt"} {
     if {![grt::have_routes]} {
@@ -188,7 +190,7 @@ proc give_up {message} {
 }
 
 # Check the inputs
-set inputs [list $tech_dir/tech.tcl $tech_dir/rc.tcl $sdc_file $final_odb $final_spef]
+set inputs [list $tech_dir/tech.tcl $tech_dir/rc.tcl $calibration_file $sdc_file $final_odb $final_spef]
 foreach stage $stages {
   lappend inputs $stage_odb($stage)
 }

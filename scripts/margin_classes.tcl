@@ -9,6 +9,7 @@ proc setting {name default} {
 
 set script_file [file normalize [info script]]
 set tech_dir [setting PD_TECH build/tech]
+set calibration_file [file normalize [file join [file dirname [info script]] .. flow rc_calibration.tcl]]
 set sdc_file [setting PD_SDC constraints/scd_func.sdc]
 # The routed database before the ECO has the netlist of global route, so the ECO's own
 # repair does not count as optimism (see the specification's stage margins).
@@ -318,6 +319,7 @@ proc run_routed {} {
   } else {
     note "TEST: timing $::routed_odb with the $::test_estimate estimate, not a SPEF"
     source $::tech_dir/rc.tcl
+    source $::calibration_file
     set_routing_layers -signal [setting PD_SIGNAL_LAYERS M2-M7] -clock [setting PD_CLOCK_LAYERS M4-M7]
     if {$::test_estimate eq "global_routing" && ![grt::have_routes]} {
       error "$::routed_odb holds no global routes"
@@ -346,6 +348,7 @@ proc run_routed {} {
 proc run_stage {stage} {
   load_design $::stage_odb($stage) [expr {$stage ne "place"}]
   source $::tech_dir/rc.tcl
+  source $::calibration_file
   set_routing_layers -signal [setting PD_SIGNAL_LAYERS M2-M7] -clock [setting PD_CLOCK_LAYERS M4-M7]
   if {$stage eq "grt"} {
     if {![grt::have_routes]} {
@@ -406,7 +409,7 @@ proc give_up {message} {
 }
 
 # Check the inputs
-set inputs [list $tech_dir/tech.tcl $tech_dir/rc.tcl $sdc_file $routed_odb]
+set inputs [list $tech_dir/tech.tcl $tech_dir/rc.tcl $calibration_file $sdc_file $routed_odb]
 if {$test_estimate eq ""} {
   lappend inputs $routed_spef
 } elseif {$test_estimate ni {placement global_routing}} {

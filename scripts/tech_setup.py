@@ -11,37 +11,6 @@ import os
 import re
 import sys
 
-# Calibration of placement and global-route RC against extraction.
-# Each factor multiplies the kit's value of that layer (resistance, capacitance).
-# The wire estimates name a layer, or "kit" for the kit's averaged figure.
-# Change figures here only, and record the correlation run that gave them.
-# Capacitance factors from run rc-calibration-2 (least-squares fit of the extracted
-# capacitance of 3,598 nets against their routed length per layer, signoff-1's routed
-# database): M2 0.93, M3 0.94, M6 1.18; M7 takes M6's factor, having too little wire
-# on those nets to fit; M4 (1.03) and M5 (0.97) stay at 1.00, within the fit's spread.
-# Run rc-calibration-4 then scaled the capacitance of M4, M5 and M6 by a further 1.20
-# (M4 1.20, M5 1.20, M6 1.18 x 1.20 = 1.416; M7 stays at 1.18, as scored): global route
-# had read long M4 to M6 nets driven by x1 cells up to 55 ps faster than extraction
-# (coupling that a per-layer figure misses, rc-calibration-3). Re-scored on signoff-4's
-# databases, 1.20 left no path more than 20 ps optimistic (worst 10.5 ps, mean 2.61%),
-# 1.17 left 2.8 ps to spare. The clock-wire estimate takes M5's scaled figures.
-RC_CALIBRATION = {
-    "M1": (1.00, 1.00),
-    "M2": (1.00, 0.93),
-    "M3": (1.00, 0.94),
-    "M4": (1.00, 1.20),
-    "M5": (1.00, 1.20),
-    "M6": (1.00, 1.416),
-    "M7": (1.00, 1.18),
-    "M8": (1.00, 1.00),
-    "M9": (1.00, 1.00),
-}
-WIRE_ESTIMATE = {
-    "signal": "kit",
-    # The kit's clock figure (51 ohm/um) is far above the M4 and M5 wires that carry the tree.
-    "clock": "M5",
-}
-
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 SLVT_CAP = 0.35
@@ -382,16 +351,9 @@ def main():
     for name in SIGNAL_LAYERS + POWER_LAYERS:
         if name not in layer_rc:
             fail(f"the kit gives no RC for {name}")
-        if name not in RC_CALIBRATION:
-            fail(f"no calibration entry for {name}")
-        resistance, capacitance = layer_rc[name]
-        scale_r, scale_c = RC_CALIBRATION[name]
-        layer_rc[name] = [resistance * scale_r, None if capacitance is None else capacitance * scale_c]
-    for kind, source in WIRE_ESTIMATE.items():
-        if source != "kit":
-            if source not in SIGNAL_LAYERS:
-                fail(f"wire estimate {kind} names {source}, which is no signal layer")
-            wire_rc[kind] = layer_rc[source]
+    for kind in ("signal", "clock"):
+        if kind not in wire_rc:
+            fail(f"the kit gives no {kind} wire estimate")
 
     # Write the set-up
     os.makedirs(args.out, exist_ok=True)
@@ -461,6 +423,12 @@ def main():
                 value = values[vt]
                 text = tcl_list(value) if isinstance(value, list) else tcl_list([value])
                 handle.write(f"  set {key}({vt}) {text}\n")
+        handle.write("  variable layer_rc\n")
+        for name in SIGNAL_LAYERS + POWER_LAYERS:
+            handle.write(f"  set layer_rc({name}) {tcl_list(repr(v) for v in layer_rc[name] if v is not None)}\n")
+        handle.write("  variable wire_rc\n")
+        for kind in ("signal", "clock"):
+            handle.write(f"  set wire_rc({kind}) {tcl_list(repr(v) for v in wire_rc[kind])}\n")
         handle.write("  variable lib_files\n")
         for key, files in sorted(lib_files.items()):
             handle.write(f"  set lib_files({key}) {tcl_list(files)}\n")
