@@ -69,8 +69,10 @@ start and end in any order.
      - Cleared
    * - ``rst_n``
      - 3 ``pclk`` + 4 ``clk`` periods (34 ns in ``func``, 70 ns in ``shift``)
-     - ``ing_credit`` and ``egr_valid`` stay low, and an access to CTRL, CMD
-       or a counter snapshot ends with ``pslverr``
+     - ``ing_credit`` and ``egr_valid`` are low from the first ``clk`` edge
+       after ``rst_n`` falls (a word transferred at that edge belongs to the
+       lost block), and an access to CTRL, CMD or a counter snapshot ends with
+       ``pslverr``
      - the window, so the blocks held and the block being sent are lost, the
        input buffer, the counters and their snapshot, a flush in progress, and
        the core's copy of the mode, which becomes 0 (strong). The macro

@@ -7,8 +7,11 @@ edge, a valid/ready egress to the client framer on the east edge, and an APB4
 slave with the clock, reset and test pins on the south edge. The ingress and
 the egress run on the core clock ``clk`` (1.0 GHz), and the APB slave runs on
 ``pclk`` (100 MHz), which is asynchronous to ``clk``. The only parameter is
-``NUM_SLICES`` (2 to 4, default 3). The code, the schedule and the budgets are
-given in *Polmont-SCD specification*.
+``NUM_SLICES`` (2 to 4, default 3). A 2-slice build lacks the first-beat rule
+of the specification, so its strong-mode latency is ``7T - 512`` (3,978 cycles
+at a block time ``T`` of 640), over the 2-slice bound of 3,960 cycles, and its
+mixed mode misses the 3,076 cycles of the other modes. The code, the schedule
+and the budgets are given in *Polmont-SCD specification*.
 
 
 Ports
@@ -183,7 +186,9 @@ adds one for each cycle in which ``ing_credit`` is high, and sends a beat
 (``ing_valid`` high) only when it holds a credit, spending one. Each beat that
 leaves the buffer returns its credit, so the sender has at most 8 beats in
 flight. A beat that arrives with the buffer full is dropped and counted in
-OVERFLOW.
+OVERFLOW. A sender that sends its beat in the first or second cycle after a
+cycle with ``ing_credit`` high keeps one beat a cycle, 512 cycles a block. One
+cycle later gives 513.75 cycles a block.
 
 The sender's credit count must be reset to zero by the same ``rst_n`` as the
 core. After the internal core reset ends (two or three ``clk`` edges after
@@ -238,7 +243,8 @@ APB
 The slave follows APB4. Addresses are decoded from ``paddr[11:2]``, and
 ``pprot`` is ignored. A write changes only the bytes whose ``pstrb`` bits are
 set. ID, CAP and STATUS are answered from the APB side and complete without
-wait states, also while the core is in reset.
+wait states, also while the core is in reset. A write to one of them is
+ignored and completes without wait states or error.
 
 CTRL, CMD and the counter snapshot are core registers. Every access to one of
 them, read or write, is carried to the core by a four-phase handshake and
@@ -254,13 +260,14 @@ nothing:
   reads 1),
 * a write of mode 3 to CTRL.
 
-A read that ends with ``pslverr`` returns zero. Three accesses to core
+A read that ends with ``pslverr`` returns zero. Four accesses to core
 registers carry nothing to the core, so they run no handshake and complete
 without wait states: a read of CMD, which returns zero, a write to a counter
-snapshot, which is read-only and ignored, and a write to CTRL or CMD with
-``pstrb[0]`` low, which changes nothing since every field lies in byte 0. While
-the core is in reset they end with ``pslverr`` like every other access to a
-core register.
+snapshot, which is read-only and ignored, a write to CTRL or CMD with
+``pstrb[0]`` low, which changes nothing since every field lies in byte 0, and a
+write of mode 3 to CTRL with ``pstrb[0]`` set, which ends with ``pslverr``.
+While the core is in reset they end with ``pslverr`` like every other access to
+a core register.
 
 Register map
 ------------
@@ -408,7 +415,8 @@ Every other address in the 4 KB range is unmapped.
      - [1]
      - flush_busy
      - live
-     - a flush is in progress
+     - a flush is in progress: 1 from the flush command until the flush ends,
+       also while the flush waits for the ingress
    * - STATUS
      - [2]
      - in_sync
@@ -472,16 +480,20 @@ while the logic behind it is in reset.
 Core reset alone
 ----------------
 
-While the core is in reset, ``ing_credit`` and ``egr_valid`` are low, and an
-access to CTRL, CMD or a counter snapshot ends with ``pslverr``. The reset
+``ing_credit`` and ``egr_valid`` are low from the first ``clk`` edge after
+``rst_n`` falls until the core leaves reset. A word transferred at that edge
+belongs to the lost block. While the core is in reset, an access to CTRL, CMD
+or a counter snapshot ends with ``pslverr``. The reset
 clears the window, so the blocks held in it and the block being sent are lost.
 It also clears the input buffer, the counters and their snapshot, a flush in
 progress and the core's copy of the mode, which becomes 0 (strong). CTRL reads
 that copy, so after ``rst_n`` alone it reads 0 and you must write it again to
 use a mode other than strong. A handshake in flight when ``rst_n`` asserts is
-abandoned. An access decided after ``rst_n`` falls ends with ``pslverr`` if it
-is decided at the third ``pclk`` edge of the reset or later, or is still in
-progress at that edge. One decided before the reset can complete either way,
+abandoned. An access is decided at the ``pclk`` edge that ends its setup phase.
+An access decided after ``rst_n`` falls ends with ``pslverr`` if it is decided
+at the fourth ``pclk`` edge of the reset or later, or is still in progress at
+that edge. An access that runs a handshake still ends with ``pslverr`` when
+decided earlier, because the core never acknowledges it. One decided before the reset can complete either way,
 because the core may have acknowledged it already, and a value that it wrote
 is then cleared by the reset. The macro contents are not
 cleared, and the first block after the reset is not decoded against its
@@ -519,7 +531,7 @@ pipeline behind it.
   leaves reset with a stale request. That takes |rst_n_min_pclk| ``pclk``
   periods plus |rst_n_min_clk| ``clk`` periods (34 ns in ``func``, 70 ns in
   ``shift``). The core sets its in-reset flag within one ``clk`` period and the
-  flag reaches the APB side one period later. The APB side drops its request
+  flag reaches the APB side within two ``pclk`` periods. The APB side drops its request
   within three ``pclk`` periods, and the drop crosses back within four ``clk``
   periods, before the core's first edge out of reset.
 * ``presetn`` must stay low until the request that the reset drops has
@@ -529,7 +541,9 @@ pipeline behind it.
   periods (25 ns in ``func``, 70 ns in ``shift``). The request falls within one
   ``pclk`` period, the core drops its acknowledge within four ``clk`` periods,
   and the APB side sees it low within a further three ``pclk`` periods and one
-  ``clk`` period.
+  ``clk`` period. The reset synchronizer holds the APB side in reset for two
+  ``pclk`` periods after ``presetn`` rises, so ``presetn`` itself needs two
+  ``pclk`` periods less than that sum.
 
 When both resets are applied, each must meet its own minimum, and they can
 start and end in any order.
@@ -557,21 +571,30 @@ Where requests meet
      - no further effect
    * - flush and arriving traffic
      - the flush waits until the ingress is between blocks, so a block being
-       received completes and is flushed with the others. The ingress then
-       returns no credit and takes no beat from its buffer until STATUS bit 1
-       falls. Beats sent on credits the sender already held wait in the buffer
-       and start the first block after the flush, which is not decoded
-       against its predecessor
+       received completes and is flushed with the others. An ingress out of
+       sync is between blocks, so the flush runs at once. If no beat arrives
+       for |flush_idle_clk| cycles while the flush waits, the partial block is
+       abandoned without a framing count and gives no payload. A framing error
+       while the flush waits abandons the old block, and the flush waits for
+       the block that starts at that beat. The ingress then returns no credit
+       and takes no beat from its buffer until STATUS bit 1 falls. Beats sent
+       on credits the sender already held wait in the buffer and start the
+       first block after the flush, which is not decoded against its
+       predecessor. Beats of an abandoned block that arrive later have no
+       ``ing_sync``, so the first of them counts one framing error and they
+       are dropped until the next ``ing_sync``
    * - mode change and block start
      - a block takes the mode in the core's copy of CTRL when its beat 0 leaves
        the input buffer
    * - core reset and an access to a core register
      - ``pslverr``, and a write changes nothing
    * - core reset and traffic at the pins
-     - ``ing_credit`` and ``egr_valid`` stay low, and beats that arrive are
-       dropped
+     - ``ing_credit`` and ``egr_valid`` are low from the first ``clk`` edge
+       after ``rst_n`` falls, and a word transferred at that edge belongs to
+       the lost block. Beats that arrive during the reset are dropped
 
 .. |core_ready_pclk| replace:: 5
+.. |flush_idle_clk| replace:: 256
 .. |rst_n_min_clk| replace:: 4
 .. |rst_n_min_pclk| replace:: 3
 .. |presetn_min_clk| replace:: 5

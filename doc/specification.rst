@@ -389,10 +389,22 @@ The latency bound assumes a continuous line, since a block can leave only
 after the next blocks have arrived. To let the end of a burst leave, you write
 the flush command (bit 0 of CMD). The flush waits until the ingress is between
 blocks, then the ingress withholds credits and the window advances with empty
-blocks as soon as each sweep is done, until no valid block remains. Then the
-flush ends and the ingress resumes. The first block after a flush has
-``pair_ok = 0``. The last block before a flush has no next pair, so it is
-corrected by its rows only.
+blocks, each advance after the sweeps of one block time (two when every
+decodable pair is weak), until no valid block remains. Then the flush ends and
+the ingress resumes. The first block after a flush has ``pair_ok = 0``.
+
+A block being received when the flush is written completes first. If its line
+stops, so that no beat arrives for 256 cycles while the flush waits, the
+ingress abandons the block as it would after a framing error, but counts no
+framing error. The abandoned block gives no payload, and the flush goes on. A
+framing error while the flush waits abandons the old block, and the flush
+waits for the block that starts at that beat. *Polmont-SCD interface* gives
+what happens to beats that arrive during and after the flush.
+
+The last block before a flush has no next pair, so it is corrected by its rows
+only. A block that is also the first after a reset, a flush or a framing error
+has ``pair_ok = 0``, so its rows are never decoded and it leaves uncorrected,
+as does a burst of one block between two flushes.
 
 Framing errors and resets
 -------------------------

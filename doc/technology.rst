@@ -232,8 +232,11 @@ Per-layer RC
 ------------
 
 ``rc.tcl`` sets the resistance and capacitance of each layer for the wire
-estimates of placement and global routing. The units are those of the kit's
-Liberty, kohm/um and fF/um, and via resistance is in kohm.
+estimates of placement and global routing, with the kit's figures unchanged.
+The units are those of the kit's Liberty, kohm/um and fF/um, and via
+resistance is in kohm. ``tech.tcl`` holds the same figures in
+``::tech::layer_rc`` and ``::tech::wire_rc``, so that a block can derive its own
+calibration from them.
 
 .. list-table::
    :header-rows: 1
@@ -241,92 +244,58 @@ Liberty, kohm/um and fF/um, and via resistance is in kohm.
    * - Layer
      - R (kohm/um)
      - C (fF/um)
-     - Factor R, C
      - Source
    * - M1
      - 0.0704175
      - 1e-10
-     - 1.00, 1.00
      - ``setRC.tcl``
    * - M2
      - 0.0462311
      - 0.184542
-     - 1.00, 0.93
      - ``setRC.tcl``
    * - M3
      - 0.0363251
      - 0.153955
-     - 1.00, 0.94
      - ``setRC.tcl``
    * - M4
      - 0.0203083
      - 0.189434
-     - 1.00, 1.20
      - ``setRC.tcl``
    * - M5
      - 0.0193005
      - 0.171593
-     - 1.00, 1.20
      - ``setRC.tcl``
    * - M6
      - 0.0118619
      - 0.176146
-     - 1.00, 1.416
      - ``setRC.tcl``
    * - M7
      - 0.0125311
      - 0.147030
-     - 1.00, 1.18
      - ``setRC.tcl``
    * - M8
      - 0.00844656
      - not set
-     - 1.00
      - ``rcx_patterns.rules``
    * - M9
      - 0.00889465
      - not set
-     - 1.00
      - ``rcx_patterns.rules``
 
 The kit sets the capacitance of M1 to 1e-10, a minute positive value in place
 of a negative fit, so M1 adds no load to the estimates. M8 and M9 carry no
-signal and get a resistance only. The via resistances are the kit's (0.0172
-for V1 to V3, 0.0118 for V4 and V5, 0.0082 for V6 and V7, 0.0063 for V8).
+signal and get a resistance only, from the extraction rules, because the kit
+gives them none. The via resistances are the kit's (0.0172 for V1 to V3,
+0.0118 for V4 and V5, 0.0082 for V6 and V7, 0.0063 for V8). The wire
+estimates are the kit's: 0.0323151 kohm/um and 0.173323 fF/um for signals,
+0.0513971 kohm/um and 0.144549 fF/um for clocks.
 
-The signal wire estimate is the kit's averaged figure (0.0323151 kohm/um,
-0.173323 fF/um). The clock estimate takes the figures of M5 instead, because
-the kit's clock figure (0.0513971 kohm/um) is far above the M4 and M5 wires
-that carry a clock tree. ``WIRE_ESTIMATE`` in the script holds that choice.
-
-The factors are the calibration against extraction, kept in
-``RC_CALIBRATION`` in the script, and each multiplies the kit's value of its
-layer; the C column above gives the kit's value before the factor. The first
-calibration (``runs/rc-calibration.rst``) compared two netlists and left all
-factors at 1.00. The second (``runs/rc-calibration-2.rst``) timed one netlist,
-the routed database of signoff-1 before its ECO, under its extraction and
-under its global-route estimate: mean difference 2.22%, 100 of the 1,000 worst
-setup paths more than 20 ps optimistic, 90 of them from syndrome-memory read
-data. A least-squares fit of the extracted capacitance of the 3,598 nets on
-those paths against their routed length per layer gave M2 0.93, M3 0.94, M4
-1.03, M5 0.97, M6 1.18 and M7 1.52 (too little M7 on those nets to fit). The
-set-up takes 0.93 on M2, 0.94 on M3 and 1.18 on M6 and M7 for capacitance,
-and leaves M4 and M5 at 1.00; with these factors the same comparison gave a
-mean of 1.49% and 76 paths over 20 ps. Resistance stays at the kit's values.
-The optimism left was coupling on long M4 to M6 nets driven by x1 cells
-(``runs/rc-calibration-3.rst``), which a per-layer figure cannot follow net
-by net. The fourth calibration (``runs/rc-calibration-4.rst``) re-scored
-signoff-4's global-route and routed databases with the capacitance of M4, M5
-and M6 multiplied by a further 1.10 to 1.20: at 1.20 no path of the 1,000
-was more than 20 ps optimistic (worst 10.5 ps, mean 2.61%, 314 paths more
-than 20 ps pessimistic); at 1.17 the worst was 17.2 ps. The set-up takes
-1.20, so M4 and M5 have 1.20 and M6 1.416 (1.18 times 1.20); M7, which that
-re-scoring left at 1.18, keeps it. The clock estimate takes M5's figures with
-the factor (0.205912 fF/um). A run with these factors routes a different
-netlist, so its own correlation is the measure (``make correlate``).
-The placement estimate (``set_wire_rc -signal``) is the kit's average and
-takes no factor. To change a factor, edit ``RC_CALIBRATION`` only and name
-the correlation run that gave it in its record.
+A calibration against extraction belongs to the block whose layouts it was
+fitted to, and that block's correlation checks it. A block sources its own
+calibration after ``rc.tcl``. This block keeps its factors in
+``flow/rc_calibration.tcl``, derived from its own correlation runs
+(``runs/rc-calibration-2.rst`` to ``runs/rc-calibration-4.rst``). A new block starts from the kit's figures and
+fits its own factors from its first routed and extracted run.
 
 Corners
 -------
@@ -383,6 +352,7 @@ A stage reads the set-up as below, and then finds every cell and layer through
       read_lef $::tech::cell_lef($vt)
     }
     source $::env(PD_TECH)/rc.tcl
+    source flow/rc_calibration.tcl
     set_dont_use $::tech::dont_use
 
 Synthesis takes the dont-use list from ``tech.mk``, and the floorplan sources
@@ -415,6 +385,8 @@ must never add it to the set-up.
      - ``flow/cts.tcl``, ``flow/pd.mk``
    * - layer range of each stage, routing reserves, scan chain count
      - ``flow/pd.mk``
+   * - calibration of the per-layer RC against extraction
+     - ``flow/rc_calibration.tcl``
 
 The memory macros are not part of the set-up. A block names its macros in its
 own make files and reads their LEF and Liberty from the kit itself. The layer

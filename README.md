@@ -54,8 +54,8 @@ through them are estimates.
 | hold | met | **met** in both modes at every corner: +3.1 ps at FF (the flow's extraction: +1.3 ps after the ECO's routing, +3.1 ps after the threshold-voltage ECO's hold step) | signoff-8 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
-| full-rate input BER | | full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
-| slices | 2 to 4 | 3 | bench (CAP register) |
+| full-rate input BER | | strong mode, 3 slices: full rate to 1.44e-3, throttled without loss from 1.46e-3 | ber-sweep |
+| slices | 2 to 4 | 3 (a 2-slice build lacks the first-beat rule: strong-mode latency `7T - 512`, 3,978 cycles at T = 640, over its 3,960 bound, and mixed mode misses 3,076) | bench (CAP register) |
 | instances | 96,000 planned, size bar 144,000 | 137,404 after synthesis, 153,046 placed cells in the final database | signoff-8 |
 | utilization | 53% | 52.99% at the frozen outline, 53.29% placed with taps and repairs (20,670 um2 of cells final) | signoff-8, `make check-layout` |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
@@ -147,9 +147,9 @@ Open:
 - The ingress write request to the data ports is registered at the ingress only,
   with the grant returned in the same cycle, against the plan's register at both
   ends of a long wire. Placement meets timing with it.
-- The worst latency reaches 3,050 cycles at an input BER of 1.44e-3, close to
-  the bound of 3,076, and exceeds it once the line is throttled (run
-  ber-sweep).
+- In strong mode with 3 slices the worst latency reaches 3,050 cycles at an
+  input BER of 1.44e-3, close to the bound of 3,076, and exceeds it once the
+  line is throttled (run ber-sweep).
 
 ## Layout of the repository
 
