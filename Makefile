@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test unit tables bench early check-floorplan check-layout scan-shift xprop power-sources ir-feeds correlate margin-classes ci signoff signoff-run clean views
+.PHONY: all test unit tables bench slices early check-floorplan check-layout scan-shift xprop power-sources ir-feeds correlate margin-classes ci signoff signoff-run clean views
 
 all: place
 
@@ -26,6 +26,10 @@ tables:
 # top-level bench, coverage and mutants through the sign-off command
 bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# top-level bench built with 2 slices: block time and latency of continuous lines, mode changes
+slices:
+	tb/run_slices.sh 2
 
 # credit waits of the bench against input BER, and the BER at which throttling starts
 .PHONY: ber-sweep

@@ -37,7 +37,15 @@ watchdog, and all twelve together simulate in about 5 s.
      - Random ``egr_ready`` and ingress gaps, a flush at the end of each
        burst, and a burst in which the egress holds the line back.
    * - ``framing``
-     - Framing errors and the first block after each.
+     - Framing errors and the first block after each, then six bursts whose
+       last block stops part way (test ``flush_stop``, also run alone): five
+       whole strong blocks and 178 beats, flushed after 1,500 cycles without a
+       word, then bursts of 2 to 5 whole blocks and 1 to 510 beats in each
+       mode, with a sync glitch near the end of the cut block, a flush written
+       while the cut block arrives, and the rest of the cut block after the
+       flush. Every whole block must leave, STATUS bit 1 must fall, and the
+       counters must show one framing error for a glitch and one for the rest
+       of a cut block.
    * - ``core_reset``, ``apb_reset``, ``resets``
      - Each reset alone in mid-traffic and both together, at their minimum
        lengths, an access in the first cycle after each reset ends, and the
@@ -53,6 +61,36 @@ other runs do, and the latency bound only when the sender never waited.
 BERs from 1e-3 to 5e-3, 4,000 blocks each, to find where throttling starts
 (run ber-sweep). It takes about 10 minutes to build and 2 minutes to run, so
 it stays out of the twelve runs.
+
+The ``line`` test sends a continuous line of 24 blocks of one mode
+(``+mode=strong``, ``weak`` or ``mixed``) without errors and prints the
+cycles between the first words of successive blocks. It checks the mean block
+time from block 8 on against the decode budget, which is 512 cycles, or 660
+cycles for strong and mixed mode with 2 slices. It also checks the latency
+bound on every block and, where the budget is 512 cycles, that the sender never
+waited for a credit. The ``weak`` and ``mixed`` runs check their block time
+against the same budget.
+
+Other slice counts
+==================
+
+You build and run the bench with another slice count with
+``tb/run_slices.sh 2``. It runs the ``line`` test in the three modes and the
+``modes`` run, or the runs given as further arguments
+(``tb/run_slices.sh 2 "+test=workload +seed=1"``).
+Verilator sets parameters of the top module only, and the bench must not
+override the design's, so the script sets ``NUM_SLICES`` in a copy of
+``rtl/scd.sv`` in its build folder. Every run must read the same count back
+from CAP. ``SLICES_WORK`` sets the build folder, and ``SLICES_RTL`` names a
+folder whose files replace the RTL and bench files of the same names. The
+build takes 6 to 10 minutes and about 4.5 GB of memory, and each run about a
+second.
+
+With 2 slices the strong and mixed lines run at a block time of 640 cycles and
+the weak line at 512 cycles. The strong and mixed lines still fail the latency
+bound, at 3,978 cycles against 3,960, because the RTL does not contain the
+first-beat rule of a 2-slice build (*Polmont-SCD specification*, section
+*Two slices*).
 
 Coverage
 ========
@@ -123,6 +161,13 @@ Other checks
    * - Unit benches
      - ``make unit``
      - Slice, syndrome bank and scheduler, data side, APB and the GF tables.
+       The scheduler bench flushes twice on a stopped line (once after it
+       stopped, once while the block arrives) and checks that the flush ends
+       and every complete block leaves. The ingress bench checks that a
+       waiting flush abandons a stopped block in its first cycle once the line
+       has been idle for 256 cycles, 258 cycles after the last beat, that a
+       pause of 250 cycles does not, and that no block is abandoned without
+       a waiting flush.
    * - Four-state reset
      - ``make xprop``
      - Icarus simulation of the RTL from X in every flop and memory word, with

@@ -6,6 +6,9 @@ package scd_model_pkg;
   localparam int WINDOW = 5;
   localparam int SWEEP_ORDER [WINDOW] = '{1, 3, 0, 2, 4};
 
+  // cycles without a beat after which a waiting flush abandons the block in progress
+  localparam int LINE_IDLE_CYCLES = 256;
+
   localparam bit [1:0] MODE_STRONG = 2'd0;
   localparam bit [1:0] MODE_WEAK = 2'd1;
   localparam bit [1:0] MODE_MIXED = 2'd2;

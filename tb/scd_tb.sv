@@ -16,6 +16,7 @@ module scd_tb;
                                                 "FRAMING", "OVERFLOW"};
   int latency_limit = 3076;
   int latency_limit_two_slices = 3960;
+  int block_time_limit_two_slices = 660;
 
   // ports
   logic clk = 1'b0;
@@ -85,6 +86,7 @@ module scd_tb;
   int reset_step = 1;
   int restart_encoder = 0;
   int block_count = 16;
+  int burst_count = 6;
 
   // bench state
   int errors = 0;
@@ -122,6 +124,8 @@ module scd_tb;
   int wait_prints = 0;
   longint beats_sent = 0;
   int sending_block = -1;
+  int sending_beat = -1;
+  block_data last_queued;
 
   // reference view of the ingress framing
   bit hunting = 1'b1;
@@ -134,12 +138,17 @@ module scd_tb;
   longint first_beat_cycle [int];
   bit flush_requested = 1'b0;
 
+  // reference view of the flush
+  bit flush_waiting = 1'b0;
+  int line_idle_cycles = 0;
+
   // egress state
   real ready_chance = 1.0;
   released_block output_block;
   int output_word = 0;
   longint words_seen = 0;
   longint words_total = 0;
+  longint last_word_cycle = 0;
   longint first_word_cycle [int];
   longint latency [int];
   bit held_valid = 1'b0;
@@ -226,6 +235,25 @@ module scd_tb;
     received_blocks.delete(id);
   endfunction
 
+  // The flush waits for the block in progress. Once its line has brought no beat for
+  // LINE_IDLE_CYCLES cycles, the block is dropped without a framing error, and the next
+  // beat without sync is then one.
+  function automatic void abandon_block();
+    $display("bench: block %0d abandoned after %0d beats, line idle for %0d cycles (cycle %0d)", current_block,
+             beat_index, line_idle_cycles, cycle);
+    received_blocks.delete(current_block);
+    beat_index = 0;
+  endfunction
+
+  // R9: every valid block leaves, and the next block is not decoded against its predecessor
+  function automatic void run_flush();
+    decoder.flush();
+    pair_ok_next = 1'b0;
+    flush_waiting = 1'b0;
+    $display("bench: flush runs at cycle %0d, %0d blocks to leave", cycle,
+             decoder.outputs.size() + (output_block != null));
+  endfunction
+
   // compare a finished output block with the sent payload
   function automatic void count_residual(released_block done);
     bit [127:0] sent [$];
@@ -277,6 +305,7 @@ module scd_tb;
     int first_bit;
     words_seen++;
     words_total++;
+    last_word_cycle = cycle;
     if (output_block == null) begin
       // R1: after a reset no word may leave before the first block's, whatever the memories held
       if (decoder == null || decoder.outputs.size() == 0) begin
@@ -327,6 +356,13 @@ module scd_tb;
       end
     end
 
+    // count the edges at which no beat reaches the pins
+    if (!rst_n || ing_valid) begin
+      line_idle_cycles = 0;
+    end else begin
+      line_idle_cycles++;
+    end
+
     // R5: the sender's credit count is reset by rst_n and never exceeds the 8-beat buffer
     if (!sender_run) begin
       if (rst_n && ing_credit) begin
@@ -354,6 +390,7 @@ module scd_tb;
           ing_data <= beats[0].data;
           ing_sync <= beats[0].sync;
           sending_block = beats[0].block;
+          sending_beat = beats[0].index;
           frame_beat(beats[0]);
           void'(beats.pop_front());
           beats_sent++;
@@ -373,6 +410,16 @@ module scd_tb;
         end
       end else begin
         ing_valid <= 1'b0;
+      end
+    end
+
+    // run the model's flush once no block is in progress
+    if (flush_waiting) begin
+      if (!hunting && beat_index != 0 && line_idle_cycles >= LINE_IDLE_CYCLES) begin
+        abandon_block();
+      end
+      if (hunting || beat_index == 0) begin
+        run_flush();
       end
     end
 
@@ -709,8 +756,8 @@ module scd_tb;
     repeat (count) @(posedge pclk);
   endtask
 
-  // put an encoded, corrupted block on the sender's queue
-  task automatic queue_block(bit [1:0] mode, int length = 512, bit missing_sync = 1'b0);
+  // put an encoded, corrupted block on the sender's queue, with a second sync at glitch_beat if above 0
+  task automatic queue_block(bit [1:0] mode, int length = 512, bit missing_sync = 1'b0, int glitch_beat = 0);
     block_data clean;
     block_data received;
     int errors_added;
@@ -721,8 +768,16 @@ module scd_tb;
     received = channel.corrupt(clean, errors_added);
     clean_blocks[id] = clean;
     received_blocks[id] = received;
+    last_queued = received;
     for (int b = 0; b < length; b++) begin
-      beats.push_back('{received.beat(b), b == 0 && !missing_sync, id, b});
+      beats.push_back('{received.beat(b), (b == 0 && !missing_sync) || (glitch_beat > 0 && b == glitch_beat), id, b});
+    end
+  endtask
+
+  // put the beats of a cut block from the given one on, without sync
+  task automatic queue_rest(block_data received, int first);
+    for (int b = first; b < 512; b++) begin
+      beats.push_back('{received.beat(b), 1'b0, received.id, b});
     end
   endtask
 
@@ -755,18 +810,28 @@ module scd_tb;
     wait_clk(20);
   endtask
 
-  // R9: flush the window and check that every block leaves
-  task automatic flush_window();
-    bit [31:0] status;
-    int polls;
-    wait_sent();
+  // write the flush command, which the core has taken once the write ends
+  task automatic start_flush();
     flush_requested = 1'b1;
     apb_write(ADDR_CMD, 32'h1);
-    decoder.flush();
-    pair_ok_next = 1'b0;
-    $display("bench: flush requested at cycle %0d, %0d blocks to leave", cycle,
-             decoder.outputs.size() + (output_block != null));
-    wait_released(40000);
+    flush_waiting = 1'b1;
+    $display("bench: flush requested at cycle %0d", cycle);
+  endtask
+
+  // R9: wait for the model's flush, check that every block leaves and that the flush ends
+  task automatic finish_flush(int limit);
+    bit [31:0] status;
+    int polls;
+    longint start;
+    start = cycle;
+    while (flush_waiting) begin
+      @(posedge clk);
+      if (cycle - start > longint'(limit)) begin
+        fail("the model's flush still waits for a block in progress");
+        break;
+      end
+    end
+    wait_released(limit);
     polls = 0;
     do begin
       apb_read(ADDR_STATUS, status);
@@ -777,6 +842,12 @@ module scd_tb;
     end
     flush_requested = 1'b0;
     $display("bench: flush done at cycle %0d", cycle);
+  endtask
+
+  task automatic flush_window();
+    wait_sent();
+    start_flush();
+    finish_flush(40000);
   endtask
 
   // core reset alone, with the sender reset by the same rst_n
@@ -794,6 +865,7 @@ module scd_tb;
     output_block = null;
     hunting = 1'b1;
     beat_index = 0;
+    flush_waiting = 1'b0;
     blocks_in = 0;
     framing_errors = 0;
     words_seen = 0;
@@ -829,6 +901,7 @@ module scd_tb;
         output_block = null;
         hunting = 1'b1;
         beat_index = 0;
+        flush_waiting = 1'b0;
         blocks_in = 0;
         framing_errors = 0;
         words_seen = 0;
@@ -873,6 +946,7 @@ module scd_tb;
     if (cap[31:4] != 28'h000_C065 || slices < 2 || slices > 4) begin
       fail($sformatf("CAP reads %h", cap));
     end
+    $display("bench: CAP reads %0d slices", slices);
     decoder.slices = slices;
   endtask
 
@@ -947,6 +1021,88 @@ module scd_tb;
       end
     end else begin
       $display("bench: %s block time %0d cycles", mode_name(mode), rate);
+      if (rate > block_time_budget(mode)) begin
+        fail($sformatf("block time %0d cycles on a continuous %s line, budget %0d", rate, mode_name(mode),
+                       block_time_budget(mode)));
+      end
+    end
+  endtask
+
+  // block time that the decode budget allows
+  function automatic int block_time_budget(bit [1:0] mode);
+    if (slices >= 3 || mode == MODE_WEAK) begin
+      return 512;
+    end
+    return block_time_limit_two_slices;
+  endfunction
+
+  // A continuous line of +mode without errors. The block time is measured from block 8 on, once
+  // the window and the input buffer have filled. With 2 slices a strong or mixed line is throttled,
+  // so the sender's waits are checked only where the budget is 512 cycles.
+  task automatic run_line();
+    string name = "mixed";
+    bit [1:0] mode;
+    int settle = 8;
+    int last;
+    int worst;
+    int rate;
+    real mean;
+    real share;
+    void'($value$plusargs("mode=%s", name));
+    case (name)
+      "strong": mode = MODE_STRONG;
+      "weak": mode = MODE_WEAK;
+      "mixed": mode = MODE_MIXED;
+      default: begin
+        fail($sformatf("unknown mode %s", name));
+        return;
+      end
+    endcase
+    last = block_count - 5;
+    if (last - settle < 4) begin
+      fail($sformatf("line needs at least %0d blocks, got %0d", settle + 9, block_count));
+      return;
+    end
+
+    // send the line
+    set_mode(mode);
+    credit_waits = 0;
+    for (int n = 0; n < block_count; n++) begin
+      queue_block(mode);
+    end
+    wait_sent();
+    share = real'(beats_sent) / real'(beats_sent + credit_waits);
+    $display("bench: %s line of %0d blocks, sender waited %0d cycles for credits, line %0.1f Gb/s", name,
+             block_count, credit_waits, 128.0 * share);
+    if (block_time_budget(mode) == 512) begin
+      check_no_credit_wait(name);
+    end
+    flush_window();
+
+    // block times and latencies
+    check_latency(0, last, 1'b0, worst, rate);
+    for (int id = 1; id <= last; id++) begin
+      if (first_word_cycle.exists(id) && first_word_cycle.exists(id - 1) && latency.exists(id)) begin
+        $display("bench: block %0d leaves at cycle %0d, %0d cycles after block %0d, latency %0d", id,
+                 first_word_cycle[id], first_word_cycle[id] - first_word_cycle[id - 1], id - 1, latency[id]);
+      end
+    end
+    check_counters(name);
+    if (!first_word_cycle.exists(settle) || !first_word_cycle.exists(last)) begin
+      fail($sformatf("no block time from block %0d to %0d", settle, last));
+      return;
+    end
+    mean = real'(first_word_cycle[last] - first_word_cycle[settle]) / real'(last - settle);
+    rate = int'((first_word_cycle[last] - first_word_cycle[settle] + longint'((last - settle) / 2))
+                / longint'(last - settle));
+    $display("bench: %s block time %0.1f cycles from block %0d to %0d, %0d slices, budget %0d", name, mean,
+             settle, last, slices, block_time_budget(mode));
+    $display("FIGURE block_cycles %0d", rate);
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE slices %0d", slices);
+    if (mean > real'(block_time_budget(mode))) begin
+      fail($sformatf("block time %0.1f cycles on a continuous %s line with %0d slices, budget %0d", mean, name,
+                     slices, block_time_budget(mode)));
     end
   endtask
 
@@ -1154,6 +1310,161 @@ module scd_tb;
     end
     flush_window();
     check_counters("framing");
+  endtask
+
+  // One burst whose last block stops part way, then a flush. The burst has whole blocks in the
+  // given mode, then length beats of a cut block with a second sync at glitch_beat if above 0.
+  // The flush is written after 1,500 cycles without a word, or at beat flush_beat of the cut block
+  // if above 0, which must leave at least nine beats sent so that the credits prove that the
+  // block has started. With after above 0, the rest of the cut block follows the flush, then that
+  // many whole blocks and a second flush.
+  task automatic run_stopped_burst(int number, bit [1:0] mode, int whole, int length, int glitch_beat,
+                                   int flush_beat, int after);
+    bit [31:0] status;
+    block_data cut;
+    longint start;
+    longint quiet_from;
+    string choices;
+    set_mode(mode);
+    clear_counters();
+    choices = "";
+    if (glitch_beat > 0) begin
+      choices = {choices, $sformatf(", sync again at beat %0d", glitch_beat)};
+    end
+    if (flush_beat > 0) begin
+      choices = {choices, $sformatf(", flush at its beat %0d", flush_beat)};
+    end
+    if (after > 0) begin
+      choices = {choices, ", its rest after the flush"};
+    end
+    $display("bench: burst %0d, %s, %0d whole blocks, then %0d beats of block %0d%s", number, mode_name(mode), whole,
+             length, next_id + whole, choices);
+    for (int n = 0; n < whole; n++) begin
+      queue_block(mode);
+    end
+    queue_block(mode, length, 1'b0, glitch_beat);
+    cut = last_queued;
+
+    // flush while the cut block arrives
+    if (flush_beat > 0) begin
+      while (!(sending_block == cut.id && sending_beat >= flush_beat)) begin
+        @(posedge clk);
+      end
+      start_flush();
+    end
+    wait_sent();
+
+    // or wait for 1,500 cycles without a word
+    if (flush_beat == 0) begin
+      start = cycle;
+      quiet_from = cycle;
+      while (cycle - quiet_from < 1500) begin
+        @(posedge clk);
+        quiet_from = (last_word_cycle > start) ? last_word_cycle : start;
+        if (cycle - start > 20000) begin
+          fail("words still leave 20,000 cycles after the line stopped");
+          break;
+        end
+      end
+      if (decoder.outputs.size() != 0 || output_block != null) begin
+        fail($sformatf("%0d blocks released by the model stay in the core with the line stopped",
+                       decoder.outputs.size() + (output_block != null)));
+      end
+      start_flush();
+      apb_read(ADDR_STATUS, status);
+      if (!status[1]) begin
+        fail("STATUS flush_busy reads 0 right after the flush command");
+      end
+    end
+    finish_flush(20000);
+
+    // every whole block left, and the cut block gave nothing
+    check_counters($sformatf("burst %0d", number));
+    if (blocks_in != longint'(whole) || decoder.released != longint'(whole)) begin
+      fail($sformatf("burst %0d: %0d whole blocks sent, the model took %0d and released %0d", number, whole,
+                     blocks_in, decoder.released));
+    end
+    if (framing_errors != longint'(glitch_beat > 0)) begin
+      fail($sformatf("burst %0d: the model counts %0d framing errors for %0d sync glitches", number, framing_errors,
+                     glitch_beat > 0));
+    end
+    if (after == 0) begin
+      return;
+    end
+
+    // the rest of the cut block is dropped, and whole blocks follow
+    $display("bench: burst %0d, %0d beats of the cut block after the flush, then %0d whole blocks", number,
+             512 - length, after);
+    queue_rest(cut, length);
+    for (int n = 0; n < after; n++) begin
+      queue_block(mode);
+    end
+    flush_window();
+    check_counters($sformatf("burst %0d after the rest", number));
+    if (blocks_in != longint'(whole + after) || decoder.released != longint'(whole + after)) begin
+      fail($sformatf("burst %0d: %0d whole blocks sent, the model took %0d and released %0d", number,
+                     whole + after, blocks_in, decoder.released));
+    end
+    if (framing_errors != longint'(glitch_beat > 0) + 1) begin
+      fail($sformatf("burst %0d: the model counts %0d framing errors for %0d sync glitches and a cut block's rest",
+                     number, framing_errors, glitch_beat > 0));
+    end
+  endtask
+
+  // A flush whose last block's line has stopped. The first burst is the plain case of five whole
+  // strong blocks and 178 beats. Bursts 1 to 3 add a sync glitch, an early flush and the rest of
+  // the cut block, burst 4 all three, and later bursts draw each. In burst 4 the flush is written
+  // at least 80 beats ahead of the glitch, so that the glitch reaches a waiting flush.
+  task automatic run_flush_stop();
+    bit [1:0] mode_order [3] = '{MODE_STRONG, MODE_WEAK, MODE_MIXED};
+    random_source plan;
+    int whole;
+    int length;
+    int glitch_beat;
+    int flush_beat;
+    bit glitch;
+    bit early;
+    bit rest;
+    plan = new(longint'(seed) + 3000);
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst == 0) begin
+        run_stopped_burst(0, MODE_STRONG, 5, 178, 0, 0, 0);
+      end else begin
+        whole = 2 + int'(plan.below(4));
+        length = 1 + int'(plan.below(510));
+        glitch = (burst == 1 || burst == 4) || (burst > 4 && plan.chance(0.5));
+        early = (burst == 2 || burst == 4) || (burst > 4 && plan.chance(0.5));
+        rest = (burst == 3 || burst == 4) || (burst > 4 && plan.chance(0.5));
+
+        // a glitch needs a beat before it, and a flush during the block nine beats
+        if (glitch && length < 2) begin
+          length = 2 + int'(plan.below(509));
+        end
+        if (early && length < 10) begin
+          length = 10 + int'(plan.below(501));
+        end
+        if (burst == 4 && length < 120) begin
+          length = 120 + int'(plan.below(391));
+        end
+        glitch_beat = 0;
+        if (glitch) begin
+          glitch_beat = length - 1 - int'(plan.below((length - 1 < 32) ? length - 1 : 32));
+        end
+        flush_beat = 0;
+        if (early) begin
+          flush_beat = 8 + int'(plan.below(length - 8));
+          if (burst == 4) begin
+            flush_beat = 8 + int'(plan.below(glitch_beat - 87));
+          end
+        end
+        run_stopped_burst(burst, mode_order[burst % 3], whole, length, glitch_beat, flush_beat,
+                          rest ? 2 + int'(plan.below(2)) : 0);
+      end
+      if (errors != 0) begin
+        $display("bench: burst %0d failed, no further bursts", burst);
+        break;
+      end
+    end
   endtask
 
   // Run an access whose first access-phase edge is the given pclk edge after the pending rise of
@@ -1569,8 +1880,13 @@ module scd_tb;
     if (test_name == "ber_sweep") begin
       block_count = 200;
     end
+    if (test_name == "line") begin
+      bit_error_rate = 0.0;
+      block_count = 24;
+    end
     void'($value$plusargs("ber=%f", bit_error_rate));
     void'($value$plusargs("blocks=%d", block_count));
+    void'($value$plusargs("bursts=%d", burst_count));
     $display("bench: test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns, BER %0.4f", test_name, seed, period_ns,
              pclk_ns, bit_error_rate);
 
@@ -1590,15 +1906,20 @@ module scd_tb;
       "workload": run_continuous(MODE_STRONG, 18, 1'b1);
       "weak": run_continuous(MODE_WEAK, 13, 1'b0);
       "mixed": run_continuous(MODE_MIXED, 13, 1'b0);
+      "line": run_line();
       "modes": run_modes();
       "high_ber": run_high_ber();
       "ber_sweep": run_ber_sweep();
       "gaps": run_gaps();
-      "framing": run_framing();
+      "framing": begin
+        run_framing();
+        run_flush_stop();
+      end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "resets": run_resets();
       "registers": run_registers();
+      "flush_stop": run_flush_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

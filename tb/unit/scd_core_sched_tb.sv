@@ -29,6 +29,7 @@ module scd_core_sched_tb #(
   logic [2:0] ing_slot;
   logic       ing_slot_valid;
   logic       ing_hold;
+  logic       ing_flush_wait;
   logic             ing_rmw_valid;
   logic [2:0]       ing_rmw_slot;
   logic [4:0]       ing_rmw_octet;
@@ -103,6 +104,7 @@ module scd_core_sched_tb #(
     .ing_slot(ing_slot),
     .ing_slot_valid(ing_slot_valid),
     .ing_hold(ing_hold),
+    .ing_flush_wait(ing_flush_wait),
     .ing_rmw_valid(ing_rmw_valid),
     .ing_rmw_slot(ing_rmw_slot),
     .ing_rmw_octet(ing_rmw_octet),
@@ -195,6 +197,10 @@ module scd_core_sched_tb #(
   int   next_sequence;
   bit   stop_ingress;
   bit   ingress_idle;
+  int   stop_beat;
+  int   current_beat;
+  bit   line_stopped;
+  int   blocks_abandoned;
   int   engine_groups;
   int   engine_dst;
   int   engine_src;
@@ -760,6 +766,7 @@ module scd_core_sched_tb #(
       bit pair_ok;
       bit [1:0] mode;
       bit restart;
+      bit abandoned;
 
       // wait for a slot, no hold and no stop request
       ingress_idle = 1'b1;
@@ -774,8 +781,10 @@ module scd_core_sched_tb #(
       pair_ok = in_sync;
       mode = phase_mode;
       restart = 1'b1;
-      while (restart) begin
+      abandoned = 1'b0;
+      while (restart && !abandoned) begin
         restart = 1'b0;
+        current_beat = 0;
 
         // beat 0 carries the block start
         make_block(number, mode, phase_ber);
@@ -795,7 +804,36 @@ module scd_core_sched_tb #(
           pair_ok = pair_ok && pass_started[slot];
         end
         for (int beat = 1; beat < 512; beat++) begin
+          // The line stops before this beat. A waiting flush abandons the
+          // block after 256 cycles without a beat, as the ingress does.
+          if (beat == stop_beat) begin
+            int idle;
+            line_stopped = 1'b1;
+            idle = 0;
+            while (!(ing_flush_wait && (idle >= 256))) begin
+              @(negedge clk);
+              ing_blk_start = 1'b0;
+              ing_abort = 1'b0;
+              idle++;
+            end
+            $display("sched: cycle %0d, block %0d abandoned after %0d beats, %0d cycles without a beat",
+                     cycle, number, beat, idle);
+            ing_abort = 1'b1;
+            abandoned = 1'b1;
+            blocks_abandoned++;
+            rmw_queue = rmw_queue.find(item) with (item.number != number);
+            @(negedge clk);
+            ing_abort = 1'b0;
+
+            // keep the line down until the test lets it run again
+            while (stop_beat != 0) begin
+              @(negedge clk);
+            end
+            break;
+          end
+
           next_beat();
+          current_beat = beat;
           ing_blk_start = 1'b0;
           ing_abort = 1'b0;
 
@@ -814,6 +852,12 @@ module scd_core_sched_tb #(
             rmw_queue.push_back('{slot: slot, number: number, mode: mode, tile_row: beat / 32});
           end
         end
+      end
+
+      // an abandoned block breaks the chain and keeps its slot
+      if (abandoned) begin
+        in_sync = 1'b0;
+        continue;
       end
 
       // the last beat completes the block and asks for the next slot
@@ -1012,6 +1056,59 @@ module scd_core_sched_tb #(
     stop_ingress = 1'b0;
   endtask
 
+  // Stop the line before the given beat of a block and flush, either once the
+  // line has stopped or while the block still arrives.
+  task automatic do_flush_stopped(input int beat, input bit early);
+    int abandoned_before;
+    int start;
+    abandoned_before = blocks_abandoned;
+    line_stopped = 1'b0;
+    if (early) begin
+      // arm the stop in a block that has not yet reached half of it
+      while (ingress_idle || (current_beat >= beat / 2)) begin
+        @(negedge clk);
+      end
+      stop_beat = beat;
+      while (current_beat < beat / 2) begin
+        @(negedge clk);
+      end
+    end else begin
+      stop_beat = beat;
+      while (!line_stopped) begin
+        @(negedge clk);
+      end
+      repeat (300) @(negedge clk);
+      $display("sched: cycle %0d, line stopped at beat %0d, %0d blocks wait for a flush", cycle, beat,
+               blocks_completed - blocks_released);
+    end
+    if (ing_flush_wait || (blocks_abandoned != abandoned_before)) begin
+      fail("flush wait shown, or a block abandoned, before the flush");
+    end
+    $display("sched: cycle %0d, flush after beat %0d of a block, %0d blocks completed, %0d released", cycle,
+             current_beat, blocks_completed, blocks_released);
+    cfg_flush_pulse = 1'b1;
+    after_flush = 1'b1;
+    @(negedge clk);
+    cfg_flush_pulse = 1'b0;
+    @(negedge clk);
+    start = cycle;
+    while (flush_busy && (cycle - start < 20000)) begin
+      @(negedge clk);
+    end
+    stop_beat = 0;
+    if (flush_busy) begin
+      fail("flush never ends on a stopped line");
+    end
+    if (blocks_abandoned != abandoned_before + 1) begin
+      fail("stopped block not abandoned by the flush");
+    end
+    repeat (400) @(negedge clk);
+    if (blocks_released != blocks_completed) begin
+      fail($sformatf("flush on a stopped line left %0d blocks unreleased", blocks_completed - blocks_released));
+    end
+    $display("sched: cycle %0d, flush done, %0d blocks released", cycle, blocks_released);
+  endtask
+
   task automatic report_phase(input string name);
     $display("sched: waits for interlock %0d, octet credit %0d, group hold %0d, dispatch budget %0d",
              wait_interlock, wait_credit, wait_hold, wait_budget);
@@ -1064,6 +1161,10 @@ module scd_core_sched_tb #(
     fails_seen = 0;
     next_sequence = 1;
     stop_ingress = 1'b0;
+    stop_beat = 0;
+    current_beat = 0;
+    line_stopped = 1'b0;
+    blocks_abandoned = 0;
     after_flush = 1'b0;
     in_block_time = 1'b0;
     done_cycle = -1;
@@ -1137,6 +1238,17 @@ module scd_core_sched_tb #(
     run_blocks(6);
     do_flush();
     report_phase("flush");
+
+    // flushes on a stopped line, the second written while the block arrives
+    stage = 7;
+    phase_mode = scd_pkg::MODE_MIXED;
+    run_blocks(3);
+    do_flush_stopped($urandom_range(1, 510), 1'b0);
+    run_blocks(4);
+    do_flush_stopped($urandom_range(40, 510), 1'b1);
+    run_blocks(3);
+    do_flush();
+    report_phase("stopped line");
 
     // results
     $display("FIGURE slices %0d", NUM_SLICES);

@@ -30,6 +30,7 @@ module scd_data_ingress_tb;
   logic         ing_next_pair_ok;
   logic         ing_next_grant = 1'b0;
   logic         ing_hold = 1'b0;
+  logic         ing_flush_wait = 1'b0;
 
   // tile writes and the data ports
   logic         ing_wr_valid;
@@ -90,6 +91,7 @@ module scd_data_ingress_tb;
     .ing_next_pair_ok(ing_next_pair_ok),
     .ing_next_grant(ing_next_grant),
     .ing_hold(ing_hold),
+    .ing_flush_wait(ing_flush_wait),
     .ing_wr_valid(ing_wr_valid),
     .ing_wr_slot(ing_wr_slot),
     .ing_wr_addr(ing_wr_addr),
@@ -177,6 +179,9 @@ module scd_data_ingress_tb;
   int writes_seen = 0;
   int rmws_seen = 0;
   int send_percent = 100;
+  bit line_pause = 1'b0;
+  int last_valid_cycle = 0;
+  int abort_cycle = -1;
   int rmw_percent = 80;
   int egress_percent = 100;
 
@@ -203,7 +208,8 @@ module scd_data_ingress_tb;
   endtask
 
   // add a block to the stream; a short block is cut off by the next sync
-  task automatic build_block(input int beats, input bit pair_ok);
+  // unless it is left to a waiting flush, which counts no framing error
+  task automatic build_block(input int beats, input bit pair_ok, input bit framed = 1'b1);
     int index;
     logic [127:0] beat;
     index = blocks_built % RING;
@@ -223,7 +229,7 @@ module scd_data_ingress_tb;
       stream.push_back({(b == 0), beat});
     end
     if (beats < 512) begin
-      framing_expected++;
+      framing_expected += int'(framed);
       aborts_expected++;
     end else begin
       done_expected.push_back(blocks_built);
@@ -277,6 +283,8 @@ module scd_data_ingress_tb;
         ing_sync <= 1'b0;
         ing_data <= {4{32'hdead_beef}};
         illegal_pending = illegal_pending - 1;
+      end else if (line_pause) begin
+        ing_valid <= 1'b0;
       end else if (credits > 0 && stream.size() > 0 && $urandom_range(0, 99) < send_percent) begin
         {ing_sync, ing_data} <= stream.pop_front();
         ing_valid <= 1'b1;
@@ -467,8 +475,13 @@ module scd_data_ingress_tb;
         last_start_cycle = cycle;
       end
 
+      if (ing_valid) begin
+        last_valid_cycle = cycle;
+      end
+
       if (ing_abort) begin
         aborts_seen++;
+        abort_cycle = cycle;
         if (current_block < 0 || block_beats[current_block % RING] == 512) begin
           fail("abort of a complete block");
         end
@@ -553,6 +566,8 @@ module scd_data_ingress_tb;
 
   // build the traffic of each phase and check the totals
   initial begin
+    int aborts_before;
+    int flush_cycle;
     for (int p = 0; p < 512; p++) begin
       position_table[p] = scd_pkg::position_syndrome(p);
     end
@@ -605,6 +620,70 @@ module scd_data_ingress_tb;
     build_block(512, 1'b1);
     drain(12000);
     $display("ingress: hold and overflow done at cycle %0d", cycle);
+
+    // a waiting flush abandons a block whose line has stopped
+    build_block(512, 1'b1);
+    build_block(150, 1'b1, 1'b0);
+    drain(4000);
+    aborts_before = aborts_seen;
+    repeat (600) @(negedge clk);
+    if (aborts_seen != aborts_before) begin
+      fail("block abandoned on a stopped line with no flush waiting");
+    end
+    $display("ingress: flush waits on a line stopped for %0d cycles, at cycle %0d", cycle - last_valid_cycle, cycle);
+    ing_flush_wait = 1'b1;
+    flush_cycle = cycle;
+    repeat (10) @(negedge clk);
+    ing_flush_wait = 1'b0;
+    if (aborts_seen != aborts_before + 1) begin
+      fail("stopped block not abandoned once the flush waits");
+    end else begin
+      $display("ingress: block abandoned %0d cycles after the flush began to wait", abort_cycle - flush_cycle);
+      if (abort_cycle - flush_cycle != 1) begin
+        fail("abort not in the first cycle of the flush wait");
+      end
+    end
+    if (!in_sync) begin
+      fail("sync lost with the abandoned block");
+    end
+
+    // the rest of that block is a framing error, and the next block has no pair
+    build_garbage(362, 1'b1);
+    build_block(512, 1'b0);
+    build_block(512, 1'b1);
+    drain(5000);
+
+    // a flush waits through a line pause of 250 cycles, then abandons a stopped block
+    ing_flush_wait = 1'b1;
+    aborts_before = aborts_seen;
+    build_block(512, 1'b1);
+    while (stream.size() > 200) begin
+      @(negedge clk);
+    end
+    line_pause = 1'b1;
+    repeat (250) @(negedge clk);
+    line_pause = 1'b0;
+    build_block(300, 1'b1, 1'b0);
+    while (stream.size() != 0 || aborts_seen == aborts_before) begin
+      @(negedge clk);
+      if (stream.size() == 0 && cycle - last_valid_cycle > 1000) begin
+        break;
+      end
+    end
+    ing_flush_wait = 1'b0;
+    if (aborts_seen != aborts_before + 1) begin
+      fail($sformatf("%0d blocks abandoned while the flush waited, expected 1", aborts_seen - aborts_before));
+    end else begin
+      // 256 idle samples at the pins, then the pin register and the abort register
+      $display("ingress: block abandoned %0d cycles after its last beat", abort_cycle - last_valid_cycle);
+      if (abort_cycle - last_valid_cycle != 258) begin
+        fail("abort not 258 cycles after the last beat");
+      end
+    end
+    build_block(512, 1'b0);
+    build_block(512, 1'b1);
+    drain(5000);
+    $display("ingress: flush cases done at cycle %0d", cycle);
 
     // a core reset in mid-block
     build_block(512, 1'b1);
