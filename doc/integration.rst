@@ -10,6 +10,14 @@ named. The sign-off command gave SIGNOFF PASS on its final database, the
 project's correlation checks pass on it, and the views described here are
 that run's. The open items are listed at the end.
 
+These figures are of the RTL before commit 6a15686, which mended the flush
+on a stopped line and the dispatch's error flag of weak rows. The current
+RTL's layout, run signoff-11 (``runs/signoff-11.rst``), is not signed off:
+it fails setup by 14.4 ps at SS on two registers, the clock-pin slew limit
+on two pins (91.6 ps at TT) and the port skew limit (58.2 ps at FF against
+50 ps). Its pins, outline, macro places and power grid are those described
+here; its timing views are not offered for integration.
+
 
 The block
 =========

@@ -390,6 +390,24 @@ route.
      - \-
      - \-
      - 39,489 (52%)
+   * - tech-setup-2
+     - 6a15686
+     - technology set-up with the kit's RC, the block's factors in ``flow/rc_calibration.tcl``: 17 of 17 figures equal the kit's, and the block's stages get the same 19 settings as before
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff-11
+     - 6a15686
+     - make signoff from an empty folder on the mended RTL: SIGNOFF FAIL on slack (2 endpoints) and clocks (port skew 58.2 ps, 2 clock pins at 91.6 ps); RC correlation pass (mean 2.45%, worst 15.2 ps), stage margins fail at the clock tree (6 endpoints)
+     - -43.1 grt before repair, -25.3 grt, -15.8 extracted before the ECO, -14.4 sign-off
+     - -0.04 grt, -0.018 sign-off
+     - +9.3 grt, -4.8 before the ECO, +0.4 sign-off FF
+     - 0
+     - 0 after detailed routing and after the ECO's routing; DRC and LVS pass
+     - 20,630 cells final (53.24% placed)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -420,4 +438,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `signoff-5 and signoff-6 <signoff-5.rst>`_,
 `rc-calibration-4 <rc-calibration-4.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
-`router-memory-1 <router-memory-1.rst>`_, `signoff-9 and place-6 <signoff-9.rst>`_.
+`router-memory-1 <router-memory-1.rst>`_, `signoff-9 and place-6 <signoff-9.rst>`_,
+`tech-setup-2 <tech-setup-2.rst>`_, `signoff-11 <signoff-11.rst>`_.
