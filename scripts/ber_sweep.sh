@@ -21,18 +21,8 @@ fail() {
   exit 1
 }
 
-# find the tools and the kit clock-gate model
-for tool in verilator python3 timeout; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
-cell_model="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-[ -f "$cell_model" ] || fail "ASAP7 sequential cell model not found at $cell_model"
-
-# list the RTL and the bench from the design description
-mapfile -t files < <(python3 -c "import json, sys
-design = json.load(open(sys.argv[1]))
-print('\n'.join(design['files'] + design['bench']['files']))" "$root/design.json") || fail "cannot read design.json"
-[ ${#files[@]} -gt 2 ] || fail "design.json lists no RTL"
+# the tools, the kit clock-gate model, and the RTL and bench files of design.json
+source "$root/tb/bench_files.sh"
 sources=()
 for file in "${files[@]}" model/fakeram7_256x256.sv model/fakeregfile_64x64.sv; do
   [ -f "$root/$file" ] || fail "$file not found"
