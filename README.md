@@ -252,6 +252,7 @@ their start on a machine with less; every other stage measured stays under
     make margin-classes   # stage optimism at the 1,000 worst routed endpoints, in parts and classes by cause
     make unit             # unit benches of the blocks
     make ber-sweep        # credit waits of the bench against input BER (runs/ber-sweep.rst)
+    make slices           # top-level bench built with 2 slices: continuous lines in each mode and mode changes (not in CI)
     make -j3 test         # what CI runs (the test command)
     make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
