@@ -66,27 +66,171 @@ foreach inst [$block getInsts] {
   set footprint_before([$inst getName]) $footprint
 }
 
+# Find the registers on the functional port paths
+# The test inputs, the resets and the scan ports have no budget against the clock tree
+# in the functional mode, so they are left out.
+proc timed_ports {ports} {
+  set timed {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {![regexp {^(scan_en|test_mode|rst_n|presetn|scan_in\[\d+\]|scan_out\[\d+\])$} $name]} {
+      lappend timed $port
+    }
+  }
+  return $timed
+}
+array set port_register {}
+foreach pin [concat [get_fanin -to [timed_ports [all_outputs]] -startpoints_only -flat] \
+    [get_fanout -from [timed_ports [all_inputs -no_clocks]] -endpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    set port_register([get_full_name [$pin instance]]) 1
+  }
+}
+puts "eco: [array size port_register] registers on port paths"
+
+# Report the port registers' clock arrivals against the mean register arrival
+proc port_arrivals {} {
+  lassign [::clock_arrival::measure clk] clock_name latencies means
+  set offsets {}
+  dict for {pin corners} $latencies {
+    set register [get_full_name [$pin instance]]
+    if {![info exists ::port_register($register)]} {
+      continue
+    }
+    set late -1e30
+    set early 1e30
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      set late [expr {max($late, $offset)}]
+      set early [expr {min($early, $offset)}]
+    }
+    dict set offsets [get_full_name $pin] [list $late $early]
+  }
+  set latest -1e30
+  set earliest 1e30
+  dict for {name offset} $offsets {
+    set latest [expr {max($latest, [lindex $offset 0])}]
+    set earliest [expr {min($earliest, [lindex $offset 1])}]
+  }
+  set mean_text {}
+  dict for {corner time} $means {
+    lappend mean_text [format "%.1f ps at %s" [expr {$time * 1e12}] $corner]
+  }
+  puts [format "eco: %d port registers clocked %+.1f to %+.1f ps from the mean register arrival (%s)" \
+    [dict size $offsets] $earliest $latest [join $mean_text ", "]]
+  return $offsets
+}
+
 # Give each slow register clock pin a buffer beside it
 # Sign-off allows 60 ps at the register clock pins at TT. In signoff-2 two clock-gate
 # pins behind one register-branch buffer read 80 and 57 ps at the slow corner on the
 # extracted wires, 74 ps at TT for the first, because the buffer stood between loads
 # far apart. A pin over the target below gets a clock buffer of its own beside it, so
-# that the long wire ends at a buffer input.
+# that the long wire ends at a buffer input. The clock pins of the same net within
+# PD_ECO_CLOCK_REACH um of it move to that buffer too: they hang on the same far branch,
+# and in signoff-11 two of them, left on the leaf net, read 93 ps once its wires were
+# routed again without the third.
 set clock_buffer_cell BUFx6f_ASAP7_75t_SL
+set clock_reach [expr {$::env(PD_ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
 set clock_fixes 0
+array set clock_moved {}
+proc clock_sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 foreach pin [get_pins -hierarchical */CLK] {
+  set name [get_full_name $pin]
+  if {[info exists clock_moved($name)]} {
+    continue
+  }
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $::env(PD_ECO_CLOCK_SLEW)} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  lassign [clock_sink_location $iterm] x y
+  set loads [list $pin]
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal] || [[$other getMTerm] getSigType] ne "CLOCK"
+        || [[[$other getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [clock_sink_location $other] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) <= $clock_reach} {
+      lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+  }
   set box [[$iterm getInst] getBBox]
-  insert_buffer -buffer_cell $clock_buffer_cell -load_pins [list $pin] \
+  insert_buffer -buffer_cell $clock_buffer_cell -load_pins $loads \
     -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
     -buffer_name clkbuf_eco_$clock_fixes -net_name clknet_eco_$clock_fixes
   [$iterm getNet] setSigType CLOCK
-  puts [format "eco: %s at %.1f ps gets clock buffer %d" [get_full_name $pin] $slew $clock_fixes]
+  foreach load $loads {
+    set clock_moved([get_full_name $load]) 1
+  }
+  puts [format "eco: %s at %.1f ps gets clock buffer %d with %d clock pins" $name $slew $clock_fixes [llength $loads]]
   incr clock_fixes
+}
+
+# Bring the late port registers forward
+# Sign-off holds the port registers' clock arrivals within 50 ps of the mean register
+# arrival at every corner, because the port budgets count from that mean. In signoff-11
+# the egress.egr_data registers hung on the far leaves of one tree net, which arrived up
+# to 45 ps after the leaves beside its driver, and read up to 58.2 ps after the mean at
+# the fast corner. A port register later than PD_ECO_PORT_SKEW ps after the mean at
+# either corner moves off its leaf buffer onto a new leaf buffer fed by the same tree net
+# beside that net's driver, one for each old leaf, so that it arrives with the near leaves.
+set leaf_cell BUFx16f_ASAP7_75t_SL
+set late_pins {}
+dict for {name offset} [port_arrivals] {
+  if {[lindex $offset 0] > $::env(PD_ECO_PORT_SKEW)} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend late_pins [[$iterm getNet] getName] $iterm
+  }
+}
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set port_fixes 0
+dict for {leaf_name iterms} $late_pins {
+  set leaf [net_driver_inst [$block findNet $leaf_name]]
+  set tree_net [input_net $leaf]
+  set tree_driver [net_driver_inst $tree_net]
+  if {$leaf eq "NULL" || $tree_net eq "NULL" || $tree_driver eq "NULL"
+      || [[$tree_driver getMaster] getType] ne "CORE" || ![string match "clkbuf*" [$tree_driver getName]]} {
+    puts "eco: the late port registers on $leaf_name have no tree buffer two levels up, left as they are"
+    continue
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tree_net
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set box [$tree_driver getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $leaf_cell -load_pins $pins \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clkbuf_port_$port_fixes -net_name clknet_port_$port_fixes
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+  puts "eco: [llength $pins] port registers of $leaf_name on clock buffer $port_fixes beside [$tree_driver getName]"
+  incr port_fixes
+}
+if {$port_fixes > 0} {
+  port_arrivals
 }
 
 # Repair slew, load and fanout on the extracted wires
@@ -128,6 +272,61 @@ puts "eco: [llength $long_nets] changed nets repaired again with wires of at mos
 # with RSZ-0074 where a guide missed a pin.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PD_ECO_SETUP_MARGIN) \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
+
+# Clock the registers that still miss setup later
+# In signoff-11 sched.flipq.head_position[25] and [21] missed by up to 14.4 ps after
+# sizing, 6.2 and 4.4 ps worse than this stage's estimates. Their clock arrived 48.5 ps
+# before that of the launching register, on the other half of the tree, and the paths
+# that they launch had over 600 ps to spare. An endpoint still under PD_ECO_SKEW_SLACK
+# gets a delay buffer in front of its register's clock pin (about 30 ps at the slow corner and 17 ps at the fast one), when the paths
+# that the register launches keep PD_ECO_SKEW_LAUNCH_SLACK ps and its D input keeps
+# PD_ECO_SKEW_HOLD_SLACK ps of hold slack. Registers on port paths keep their clock,
+# because the port budgets count from the mean arrival. The hold repair below mends the
+# other inputs, such as the scan input.
+set skew_cell BUFx2_ASAP7_75t_R
+set skewed 0
+# The path ends are read out first, because each buffer changes the timing graph
+# under them.
+set late_registers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(PD_ECO_SKEW_SLACK)] {
+  if {![[$path_end pin] is_top_level_port]} {
+    lappend late_registers [get_full_name [[$path_end pin] instance]] [get_full_name [$path_end pin]]
+  }
+}
+foreach {register data_name} $late_registers {
+  set data_pin [get_pins $data_name]
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {[llength $clock_pin] != 1 || [info exists port_register($register)]} {
+    puts "eco: $register keeps its clock (no CLK pin, or a port register)"
+    continue
+  }
+  set launch_slack 1e30
+  foreach output [get_pins -quiet $register/Q*] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack < $launch_slack} {
+      set launch_slack $slack
+    }
+  }
+  set hold_slack [get_property $data_pin slack_min]
+  if {$launch_slack < $::env(PD_ECO_SKEW_LAUNCH_SLACK) || $hold_slack eq "" || $hold_slack < $::env(PD_ECO_SKEW_HOLD_SLACK)} {
+    puts [format "eco: %s keeps its clock (launch slack %.1f ps, hold slack %s ps)" $register $launch_slack $hold_slack]
+    continue
+  }
+  set end_slack [get_property $data_pin slack_max]
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set box [[$iterm getInst] getBBox]
+  insert_buffer -buffer_cell $skew_cell -load_pins [list $clock_pin] \
+    -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
+  [$iterm getNet] setSigType CLOCK
+  puts [format "eco: %s at %.1f ps gets skew buffer %d (launch slack %.1f ps, hold slack %.1f ps), now %.1f ps" \
+    $register $end_slack $skewed $launch_slack $hold_slack [get_property $data_pin slack_max]]
+  incr skewed
+}
+puts "eco: $skewed registers clocked later"
+report_worst_slack -max -digits 1
+
 repair_timing -hold -hold_margin $::env(PD_ECO_HOLD_MARGIN)
 # Legalize only the new and resized cells, one site clear of their neighbours
 # A routed cell that the legalizer moved lost the access to a pin in a trial of this

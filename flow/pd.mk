@@ -140,6 +140,20 @@ export PD_ECO_MAX_WIRE := 100
 # the pin gets a clock buffer of its own (ps); the worst pin of signoff-2 read 1.08 times
 # as slow at SS as at TT, so 55 ps at SS is about 51 ps at TT
 export PD_ECO_CLOCK_SLEW := 55
+# Reach of that clock buffer (um): the pin's neighbours on the same clock net within it
+# move behind the buffer too
+export PD_ECO_CLOCK_REACH := 15
+# Useful skew on registers under PD_ECO_SKEW_SLACK after the ECO's sizing (ps), which
+# covers the 4 to 6 ps that the routed wires lost against the estimates in signoff-11:
+# the register's own paths must keep PD_ECO_SKEW_LAUNCH_SLACK, and its D input
+# PD_ECO_SKEW_HOLD_SLACK of hold slack at the fast corner, where the delay buffer adds
+# about 17 ps
+export PD_ECO_SKEW_SLACK := 15
+export PD_ECO_SKEW_LAUNCH_SLACK := 100
+export PD_ECO_SKEW_HOLD_SLACK := 25
+# Latest clock arrival of a port register after the mean register arrival before it
+# moves to an earlier leaf (ps); sign-off allows 50
+export PD_ECO_PORT_SKEW := 40
 
 # Stage margins (ps): a stage's setup slack less its margin predicts the routed,
 # extracted slack to within 15 ps at every one of the 1,000 worst endpoints. Each is
@@ -177,7 +191,7 @@ PD_CTS_INPUTS := flow/cts.tcl $(PD_WORK)/place.sha256 $(PD_TIMING_INPUTS)
 PD_GRT_INPUTS := flow/grt.tcl flow/weak_drivers.tcl $(PD_WORK)/cts.sha256 $(PD_TIMING_INPUTS)
 PD_DRT_INPUTS := flow/route.tcl $(PD_WORK)/grt.sha256 $(PD_TIMING_INPUTS)
 PD_ROUTE_INPUTS := flow/route_fill.tcl $(PD_WORK)/drt.sha256 $(PD_TIMING_INPUTS)
-PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_MAX_WIRE=$(PD_ECO_MAX_WIRE) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
+PD_ECO_SETTINGS := PD_ECO_SETUP_MARGIN=$(PD_ECO_SETUP_MARGIN) PD_ECO_HOLD_MARGIN=$(PD_ECO_HOLD_MARGIN) PD_ECO_SLEW_MARGIN=$(PD_ECO_SLEW_MARGIN) PD_ECO_CAP_MARGIN=$(PD_ECO_CAP_MARGIN) PD_ECO_MAX_WIRE=$(PD_ECO_MAX_WIRE) PD_ECO_CLOCK_SLEW=$(PD_ECO_CLOCK_SLEW) PD_ECO_CLOCK_REACH=$(PD_ECO_CLOCK_REACH) PD_ECO_SKEW_SLACK=$(PD_ECO_SKEW_SLACK) PD_ECO_SKEW_LAUNCH_SLACK=$(PD_ECO_SKEW_LAUNCH_SLACK) PD_ECO_SKEW_HOLD_SLACK=$(PD_ECO_SKEW_HOLD_SLACK) PD_ECO_PORT_SKEW=$(PD_ECO_PORT_SKEW) PD_DRT_ECO_END_ITER=$(PD_DRT_ECO_END_ITER)
 PD_ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_access.txt $(PD_WORK)/route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
 PD_ECO_ROUTE_INPUTS := flow/eco_route.tcl $(PD_WORK)/eco.sha256 $(PD_TECH)/tech.tcl
 PD_ECO_VT_INPUTS := flow/eco_extract.tcl flow/eco_vt.tcl $(PD_WORK)/eco_route.sha256 $(PD_TIMING_INPUTS) $(PD_KIT)/rcx_patterns.rules
