@@ -175,19 +175,19 @@ foreach pin [get_pins -hierarchical */CLK] {
 # Bring the late port registers forward
 # Sign-off holds the port registers' clock arrivals within 50 ps of the mean register
 # arrival at every corner, because the port budgets count from that mean. In signoff-11
-# the egress.egr_data registers hung on the far leaves of one tree net, which arrived up
-# to 45 ps after the leaves beside its driver, and read up to 58.2 ps after the mean at
-# the fast corner. A port register later than PD_ECO_PORT_SKEW ps after the mean at
-# either corner moves off its leaf buffer onto a new leaf buffer fed by the same tree net
-# beside that net's driver, one for each old leaf, so that it arrives with the near leaves.
+# the egress.egr_data registers hung on the far leaves of clkbuf_6_63__f, whose net
+# spans about 45 um with 20 leaf buffers. Those leaves' inputs saw 160 ps of slew at the
+# slow corner, and the registers read up to 58.2 ps after the mean at the fast corner. A
+# port register later than PD_ECO_PORT_SKEW ps after the mean at either corner moves off
+# its leaf onto a branch of its own: one buffer beside the driver of the leaf's input
+# net, fed from that driver's own input, and behind it one new leaf for each old leaf,
+# at the centre of the registers that it takes. The tree net itself keeps its pins and
+# its wires. A trial that hung the new leaves on that net instead added 8 loads to it,
+# and its far leaves' input slew rose to 245 ps once it was routed again, so that the
+# registers left on them missed hold by up to 59 ps.
+set branch_cell BUFx24_ASAP7_75t_SL
 set leaf_cell BUFx16f_ASAP7_75t_SL
-set late_pins {}
-dict for {name offset} [port_arrivals] {
-  if {[lindex $offset 0] > $::env(PD_ECO_PORT_SKEW)} {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    dict lappend late_pins [[$iterm getNet] getName] $iterm
-  }
-}
+set dbu [$block getDbUnitsPerMicron]
 proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -204,29 +204,69 @@ proc input_net {inst} {
   }
   return NULL
 }
-set port_fixes 0
-dict for {leaf_name iterms} $late_pins {
-  set leaf [net_driver_inst [$block findNet $leaf_name]]
-  set tree_net [input_net $leaf]
-  set tree_driver [net_driver_inst $tree_net]
-  if {$leaf eq "NULL" || $tree_net eq "NULL" || $tree_driver eq "NULL"
-      || [[$tree_driver getMaster] getType] ne "CORE" || ![string match "clkbuf*" [$tree_driver getName]]} {
-    puts "eco: the late port registers on $leaf_name have no tree buffer two levels up, left as they are"
+proc tree_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match "clkbuf*" [$inst getName]]}]
+}
+
+# Group the late pins by their tree buffer, then by their leaf
+set late_pins {}
+dict for {name offset} [port_arrivals] {
+  if {[lindex $offset 0] <= $::env(PD_ECO_PORT_SKEW)} {
     continue
   }
-  set pins {}
-  foreach iterm $iterms {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set leaf [net_driver_inst [$iterm getNet]]
+  set tree_driver NULL
+  if {[tree_buffer $leaf]} {
+    set tree_driver [net_driver_inst [input_net $leaf]]
+  }
+  if {![tree_buffer $tree_driver] || [input_net $tree_driver] eq "NULL"} {
+    puts "eco: $name has no tree buffer two levels up and keeps its clock"
+    continue
+  }
+  dict lappend late_pins [$tree_driver getName] [list [$leaf getName] $iterm]
+}
+
+# Build each branch
+set port_fixes 0
+set port_leaves 0
+dict for {driver_name entries} $late_pins {
+  set tree_driver [$block findInst $driver_name]
+  set upper_net [input_net $tree_driver]
+  set all_pins {}
+  set groups {}
+  foreach entry $entries {
+    lassign $entry leaf_name iterm
     $iterm disconnect
-    $iterm connect $tree_net
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    $iterm connect $upper_net
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend all_pins $pin
+    dict lappend groups $leaf_name [list $pin $iterm]
   }
   set box [$tree_driver getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $leaf_cell -load_pins $pins \
+  insert_buffer -buffer_cell $branch_cell -load_pins $all_pins \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name clkbuf_port_$port_fixes -net_name clknet_port_$port_fixes
-  [[lindex $iterms 0] getNet] setSigType CLOCK
-  puts "eco: [llength $pins] port registers of $leaf_name on clock buffer $port_fixes beside [$tree_driver getName]"
+    -buffer_name clkbuf_port_branch_$port_fixes -net_name clknet_port_branch_$port_fixes
+  [[lindex [lindex $entries 0] 1] getNet] setSigType CLOCK
+  dict for {leaf_name members} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member pin iterm
+      lappend pins $pin
+      set cell_box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $leaf_cell -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkbuf_port_leaf_$port_leaves -net_name clknet_port_leaf_$port_leaves
+    [[lindex [lindex $members 0] 1] getNet] setSigType CLOCK
+    puts "eco: $count port registers of $leaf_name on port leaf $port_leaves, branch $port_fixes beside $driver_name"
+    incr port_leaves
+  }
   incr port_fixes
 }
 if {$port_fixes > 0} {
@@ -278,56 +318,77 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(PD_ECO_SETUP_MARGIN) \
 # sizing, 6.2 and 4.4 ps worse than this stage's estimates. Their clock arrived 48.5 ps
 # before that of the launching register, on the other half of the tree, and the paths
 # that they launch had over 600 ps to spare. An endpoint still under PD_ECO_SKEW_SLACK
-# gets a delay buffer in front of its register's clock pin (about 30 ps at the slow corner and 17 ps at the fast one), when the paths
-# that the register launches keep PD_ECO_SKEW_LAUNCH_SLACK ps and its D input keeps
-# PD_ECO_SKEW_HOLD_SLACK ps of hold slack. Registers on port paths keep their clock,
-# because the port budgets count from the mean arrival. The hold repair below mends the
-# other inputs, such as the scan input.
+# gets a delay buffer in front of its register's clock pin (about 30 ps at the slow
+# corner and 17 ps at the fast one), when the paths that the register launches keep
+# PD_ECO_SKEW_LAUNCH_SLACK ps and its D input keeps PD_ECO_SKEW_HOLD_SLACK ps of hold
+# slack. Registers on port paths keep their clock, because the port budgets count from
+# the mean arrival. The hold repair after it mends the other inputs, such as the scan
+# input, and may cost setup elsewhere (a trial fell from +12.1 to +3.7 ps with 120 hold
+# buffers), so the two steps run again while new endpoints fall under the threshold.
 set skew_cell BUFx2_ASAP7_75t_R
 set skewed 0
-# The path ends are read out first, because each buffer changes the timing graph
-# under them.
-set late_registers {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $::env(PD_ECO_SKEW_SLACK)] {
-  if {![[$path_end pin] is_top_level_port]} {
-    lappend late_registers [get_full_name [[$path_end pin] instance]] [get_full_name [$path_end pin]]
-  }
-}
-foreach {register data_name} $late_registers {
-  set data_pin [get_pins $data_name]
-  set clock_pin [get_pins -quiet $register/CLK]
-  if {[llength $clock_pin] != 1 || [info exists port_register($register)]} {
-    puts "eco: $register keeps its clock (no CLK pin, or a port register)"
-    continue
-  }
-  set launch_slack 1e30
-  foreach output [get_pins -quiet $register/Q*] {
-    set slack [get_property $output slack_max]
-    if {$slack ne "" && $slack < $launch_slack} {
-      set launch_slack $slack
+array set skew_tried {}
+proc skew_late_registers {} {
+  global skew_cell skewed skew_tried port_register block
+  # Read the path ends out first, because each buffer changes the timing graph under them
+  set late_registers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::env(PD_ECO_SKEW_SLACK)] {
+    if {![[$path_end pin] is_top_level_port]} {
+      lappend late_registers [get_full_name [[$path_end pin] instance]] [get_full_name [$path_end pin]]
     }
   }
-  set hold_slack [get_property $data_pin slack_min]
-  if {$launch_slack < $::env(PD_ECO_SKEW_LAUNCH_SLACK) || $hold_slack eq "" || $hold_slack < $::env(PD_ECO_SKEW_HOLD_SLACK)} {
-    puts [format "eco: %s keeps its clock (launch slack %.1f ps, hold slack %s ps)" $register $launch_slack $hold_slack]
-    continue
+  set added 0
+  foreach {register data_name} $late_registers {
+    if {[info exists skew_tried($register)]} {
+      continue
+    }
+    set skew_tried($register) 1
+    set data_pin [get_pins $data_name]
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {[llength $clock_pin] != 1 || [info exists port_register($register)]} {
+      puts "eco: $register keeps its clock (no CLK pin, or a port register)"
+      continue
+    }
+    set launch_slack 1e30
+    foreach output [get_pins -quiet $register/Q*] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $launch_slack} {
+        set launch_slack $slack
+      }
+    }
+    set hold_slack [get_property $data_pin slack_min]
+    if {$launch_slack < $::env(PD_ECO_SKEW_LAUNCH_SLACK) || $hold_slack eq "" || $hold_slack < $::env(PD_ECO_SKEW_HOLD_SLACK)} {
+      puts [format "eco: %s keeps its clock (launch slack %.1f ps, hold slack %s ps)" $register $launch_slack $hold_slack]
+      continue
+    }
+    set end_slack [get_property $data_pin slack_max]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set box [[$iterm getInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $skew_cell -load_pins [list $clock_pin] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
+    [$iterm getNet] setSigType CLOCK
+    puts [format "eco: %s at %.1f ps gets skew buffer %d (launch slack %.1f ps, hold slack %.1f ps), now %.1f ps" \
+      $register $end_slack $skewed $launch_slack $hold_slack [get_property $data_pin slack_max]]
+    incr skewed
+    incr added
   }
-  set end_slack [get_property $data_pin slack_max]
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  set box [[$iterm getInst] getBBox]
-  insert_buffer -buffer_cell $skew_cell -load_pins [list $clock_pin] \
-    -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
-  [$iterm getNet] setSigType CLOCK
-  puts [format "eco: %s at %.1f ps gets skew buffer %d (launch slack %.1f ps, hold slack %.1f ps), now %.1f ps" \
-    $register $end_slack $skewed $launch_slack $hold_slack [get_property $data_pin slack_max]]
-  incr skewed
+  return $added
 }
-puts "eco: $skewed registers clocked later"
-report_worst_slack -max -digits 1
-
-repair_timing -hold -hold_margin $::env(PD_ECO_HOLD_MARGIN)
+for {set round 1} {$round <= 3} {incr round} {
+  set added [skew_late_registers]
+  puts "eco: skew round $round, $added registers clocked later, $skewed in all"
+  report_worst_slack -max -digits 1
+  if {$round > 1 && $added == 0} {
+    break
+  }
+  repair_timing -hold -hold_margin $::env(PD_ECO_HOLD_MARGIN) -setup_margin $::env(PD_ECO_SETUP_MARGIN)
+  report_corner_slack
+}
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 # Legalize only the new and resized cells, one site clear of their neighbours
 # A routed cell that the legalizer moved lost the access to a pin in a trial of this
 # stage (DRT-1231 on egress.tile[148], after 678 new buffers), so every cell that kept
