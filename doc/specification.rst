@@ -925,11 +925,36 @@ because the extracted slew was up to 1.25 times that estimate. In signoff-2
 one such buffer, placed at the centre of two clock gates and a delay buffer
 far apart, left a gate pin at 73.9 ps at TT. On the extracted wires, the ECO
 stage gives every register clock pin still over 55 ps at the slow corner a
-clock buffer beside it. The
-constraints are read again once the tree is built, so that the port budgets
-count from the mean register arrival, and setup and hold are then repaired at
-both corners. The clock of the port registers is checked for skew in
-sign-off, because its latency enters both port budgets.
+clock buffer beside it, and the clock pins of the same net within 15 um move
+to that buffer too. In signoff-11 only the slow pin moved, and two pins left
+at the end of the same branch read 91.6 ps at TT once the net was routed
+again. The constraints are read again once the tree is built, so that the
+port budgets count from the mean register arrival, and setup and hold are then
+repaired at both corners.
+
+The clock of the port registers is checked for skew in sign-off, because its
+latency enters both port budgets: every port register must be clocked within
+50 ps of the mean register arrival at every corner. The tree builder does not
+see that limit. In signoff-11 the ``egress.egr_data`` registers hung on the
+far leaves of one level-6 net (``clkbuf_6_63__f``, about 45 um across with
+20 leaf buffers), whose leaf inputs saw up to 165 ps of slew at SS, and the
+latest port register read 58.2 ps after the mean at FF. The ECO stage
+therefore moves each port register that is clocked more than 40 ps after the
+mean at either corner onto a branch of its own: a ``BUFx24`` beside the
+driver of its leaf's input net, fed from that driver's own input, and behind
+it one new ``BUFx16f`` leaf for each old leaf, at the centre of the registers
+that it takes. The level-6 net keeps its pins and its wires. A first trial
+hung the new leaves on that net instead. Routed, its far leaf inputs then saw
+245 ps of slew, and the ``egress.fifo`` registers left on them missed hold by
+up to 59 ps against the moved registers.
+
+The ECO stage also uses useful skew where sizing alone falls short. A register
+whose setup slack is still under 15 ps after the ECO's sizing gets a
+``BUFx2`` (RVT) in front of its clock pin, about 30 ps at SS and 17 ps at FF,
+if the paths that it launches keep 100 ps of setup slack and its D input
+keeps 25 ps of hold slack. Port registers keep their clock. The hold repair
+that follows mends the other inputs, such as the scan input, and keeps the
+5 ps setup margin. Both steps run again while new registers fall under 15 ps.
 
 Stage margins
 -------------
@@ -963,7 +988,7 @@ limit. The ECO's routing runs each attempt in a session of its own: an
 attempt that stops on a pin without an access point (DRT-1231) names the
 cell, and the next routes that cell's nets from scratch.
 
-The margins are the envelope of two runs. In signoff-1 the optimism was
+The margins are the envelope of three runs. In signoff-1 the optimism was
 measured against the final database; in signoff-3 against the routed,
 extracted database before the ECO (``5_2_route.odb`` with the flow's
 extraction), whose netlist is that of global route, so that the ECO's own
@@ -976,6 +1001,21 @@ database: worst optimism +270.3 ps at placement, +82.4 ps at the clock tree
 and +33.3 ps at global route (means +46.5, +12.7 and -2.5 ps), none over
 15 ps with its margin.
 
+Run signoff-11, the first on the RTL with the flush and dispatch changes,
+measured against its final database +229.3 ps at placement and +12.9 ps at
+global route, within their margins, but +114.1 ps at the clock tree, where 6
+endpoints of ``sched.dispatch.entry_syndrome`` were more than 15 ps over the
+margin of 85 ps. Their worst path had +192.2 ps at the clock tree, +89.1 ps
+at global route and +78.2 ps routed. Most of the loss comes at global route,
+where the path's shared tail (an ``OA211x2`` that drives the next row's
+syndrome select) carried 24.8 fF against 12.7 fF on placement estimates, and
+the select buffers of ``sched.xbar.read_group_pipe`` (``BUFx2``, fanout 10)
+read 80 to 100 ps of slew. The clock-tree margin therefore rose to 100 ps,
+signoff-11's worst less 15 ps. The placement and global-route margins stand.
+Run signoff-12 is an ECO of signoff-11's routed database, so its placement,
+clock-tree and global-route databases are signoff-11's, and its check of the
+new margin is not independent of the run that set it.
+
 .. list-table:: Stage margins (ps)
    :header-rows: 1
 
@@ -983,18 +1023,22 @@ and +33.3 ps at global route (means +46.5, +12.7 and -2.5 ps), none over
      - margin
      - signoff-1 worst optimism
      - signoff-3 worst optimism (mean)
+     - signoff-11 worst optimism (mean)
    * - placement
      - 256
      - +265.4 ps at ``ingress.pin_data[9]``
      - +271.0 ps at ``ingress.pin_data[52]`` (+47.3)
+     - +229.3 ps at ``ingress.pin_data[113]`` (+43.1)
    * - clock tree
-     - 85
+     - 100
      - +96.3 ps at ``colsyn.eng_done``
      - +99.4 ps at ``sched.dispatch.entry_nonzero[47]`` (+13.9)
+     - +114.1 ps at ``sched.dispatch.entry_syndrome[690]`` (+8.6)
    * - global route
      - 58
      - +72.5 ps at ``colsyn.eng_done``
      - +48.9 ps at ``sched.dispatch.entry_nonzero[33]`` (-1.2)
+     - +12.9 ps at ``sched.dispatch.entry_syndrome[1138]`` (-15.0)
 
 Scan
 ====

@@ -157,10 +157,11 @@ export PD_ECO_PORT_SKEW := 40
 
 # Stage margins (ps): a stage's setup slack less its margin predicts the routed,
 # extracted slack to within 15 ps at every one of the 1,000 worst endpoints. Each is
-# the stage's worst optimism less 15 ps, the larger of runs signoff-1 (place 251, cts 82,
-# grt 58) and signoff-3 (place 256, cts 85, grt 34); see the specification.
+# the stage's worst optimism less 15 ps, the largest of runs signoff-1 (place 251, cts 82,
+# grt 58), signoff-3 (place 256, cts 85, grt 34) and signoff-11 (place 215, cts 100,
+# grt 0); see the specification.
 export PD_MARGIN_PLACE := 256
-export PD_MARGIN_CTS := 85
+export PD_MARGIN_CTS := 100
 export PD_MARGIN_GRT := 58
 
 # Routing layers, signals on M1 to M7 only
