@@ -2,21 +2,14 @@
 Polmont-SCD integration notes
 =============================
 
-Figures on this page come from run signoff-8 (``runs/signoff-8.rst``):
-``make signoff`` on the flow of commit 31de38e, its stages up to the clock
-tree those of run signoff-7 (the same content stamps), stopped once in the
-ECO's routing and resumed on the same build folder, unless another run is
-named. The sign-off command gave SIGNOFF PASS on its final database, the
-project's correlation checks pass on it, and the views described here are
-that run's. The open items are listed at the end.
-
-These figures are of the RTL before commit 6a15686, which mended the flush
-on a stopped line and the dispatch's error flag of weak rows. The current
-RTL's layout, run signoff-11 (``runs/signoff-11.rst``), is not signed off:
-it fails setup by 14.4 ps at SS on two registers, the clock-pin slew limit
-on two pins (91.6 ps at TT) and the port skew limit (58.2 ps at FF against
-50 ps). Its pins, outline, macro places and power grid are those described
-here; its timing views are not offered for integration.
+Figures on this page come from run signoff-12 (``runs/signoff-12.rst``)
+on the current RTL (commit 6a15686), unless another run is named. That run
+is ``make signoff`` on the flow of commit 55b419f: its stages up to detailed
+routing and fill are those of run signoff-11, which ran from an empty build
+folder, and its ECO stages ran again with the clock and useful-skew changes
+described in the specification. The sign-off command gave SIGNOFF PASS on
+its final database, the project's correlation checks pass on it, and the
+views described here are that run's. The open items are listed at the end.
 
 
 The block
@@ -28,7 +21,7 @@ the west edge and hands 128-bit payload words to the client framer on the east
 edge, and it is configured through an APB4 slave on the south edge. The die is
 a 2:1 rectangle of 395.280 x 198.720 um (78,550 um2) around a core of 390.960
 x 194.400 um, filled to 52.99% by about 153,000 standard cells and 18 memory
-macros (run signoff-8). Six ``fakeram7_256x256`` data macros stand in a row
+macros (run signoff-12). Six ``fakeram7_256x256`` data macros stand in a row
 along the north edge, and twelve ``fakeregfile_64x64`` syndrome macros along
 the middle of the south edge. Signals use M1 to M7, and M8 and M9 carry power only. The
 functions of the ports and registers are specified in *Polmont-SCD
@@ -187,7 +180,7 @@ mean arrival of all registers of that clock, with the sign-off command's
 the layout at hand, so the block's own insertion delay is charged to neither
 side.
 
-.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-8 (ps)
+.. list-table:: Mean register clock arrival after the edge at the pin, run signoff-12 (ps)
    :header-rows: 1
 
    * - Clock
@@ -195,22 +188,25 @@ side.
      - TT
      - FF
    * - ``clk``
-     - 337.1
-     - 268.3
-     - 233.9
+     - 343.7
+     - 273.9
+     - 238.8
    * - ``pclk``
-     - 64.1
-     - 50.7
-     - 43.6
+     - 77.3
+     - 60.3
+     - 51.4
 
 At the top level, add the mean arrival to the time at which your clock edge
 reaches the block's clock pin. At SS an ingress input can therefore reach its
-pin up to 337.1 + 650 = 987.1 ps after the launching ``clk`` edge reaches
+pin up to 343.7 + 650 = 993.7 ps after the launching ``clk`` edge reaches
 the ``clk`` pin. The minimum of 0 means that an input must hold its value
 until the edge reaches the block's registers on average, and that an output
 holds its value until then. The registers at the ports lie close to the mean,
-within 31.1 ps of it on ``clk`` (limit 50 ps) and 2.7 ps on ``pclk`` at SS
-(run signoff-8; 29.9 and 2.7 ps in signoff-7, 26.9 and 2.6 ps in signoff-1).
+within 25.7 ps of it on ``clk`` (limit 50 ps) and 1.4 ps on ``pclk`` at SS
+(run signoff-12). The tree builder does not hold that limit by itself, so
+the ECO stage moves a port register that is clocked more than 40 ps after
+the mean onto a branch of its own (57 ``egress.egr_data`` registers in
+signoff-12, which read up to 58.2 ps after the mean at FF before).
 
 
 Power
@@ -234,10 +230,9 @@ top. The figure uses the cell power of the sustained workload and, for the
 memories, the power of their Liberty models (5.4 mW of clock-pin energy for
 each syndrome memory, 2.7 mW for each data memory) plus the specification's
 assumption of 1.5 mW for each syndrome memory and 4 mW for each data memory.
-In run signoff-8 the block drew 181.9 mW at SS, 127.6 mW of it in the
-memories (181.9 mW in signoff-7, 180.9 and 128.1 mW in signoff-1), and the
-drop was 1.46% on VDD (9.22 mV, at syndrome memory ``banks[2]``) and 1.32%
-on VSS (8.3 mV, at ``banks[10]``). The current is not uniform: in signoff-6
+In run signoff-12 the block drew 182.1 mW at SS, 127.5 mW of it in the
+memories, and the drop was 1.47% on VDD (9.23 mV, at syndrome memory
+``banks[2]``) and 1.32% on VSS (8.33 mV, at ``banks[10]``). The current is not uniform: in signoff-6
 the twelve syndrome memories along the south edge drew about 131 mA of the
 287 mA a rail.
 
@@ -270,8 +265,9 @@ as dense as the sign-off feed over the syndrome memories. Fed only at the
 ends of its M9 straps, the block stays under the limit (1.66%), but that
 case holds every strap end at the supply, and the drop in your grid up to
 those ends adds to it. These figures come from run signoff-9's routed
-database before the ECO; the sign-off feed gives signoff-8's final figures
-there.
+database before the ECO, on the RTL before 6a15686, and were not measured
+again on signoff-12; the sign-off feed gives signoff-8's final figures
+there, which signoff-12's equal within 0.01 points.
 
 Scan
 ====
@@ -280,7 +276,7 @@ Every flop except the synchronizers is a scan flop (``SDFH``), stitched by
 location after global placement into 8 chains, from ``scan_in[k]`` to
 ``scan_out[k]``. Each chain covers one vertical strip of the core.
 
-.. list-table:: Chains in run signoff-1
+.. list-table:: Chains in run signoff-12
    :header-rows: 1
 
    * - Chains
@@ -288,25 +284,25 @@ location after global placement into 8 chains, from ``scan_in[k]`` to
      - Lockup latches
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 2,254
-     - 1
-     - true
-   * - 1
-     - 2,255
-     - 1
-     - inverted
-   * - 2 to 7
      - 2,255
      - 0
      - inverted
+   * - 1 and 2
+     - 2,256
+     - 1
+     - true
+   * - 3 to 7
+     - 2,256
+     - 0
+     - true
 
-That is 18,039 scan flops (run signoff-1). The 18 synchronizer and
+That is 18,047 scan flops (run signoff-12). The 18 synchronizer and
 reset-synchronizer flops stay out of the chains. A bit shifted in at
 ``scan_in[k]`` leaves at ``scan_out[k]`` after as many rising edges as the
 chain has flops. The chains run through the flops' inverted outputs, so the
 bit leaves inverted on a chain of odd length.
 
-Chains 0 and 1 begin with APB flops and pass to core flops. At that step a
+Chains 1 and 2 begin with APB flops and pass to core flops. At that step a
 ``DLLx1`` lockup latch, clocked by ``pclk`` and transparent while it is low,
 holds the bit for half a cycle.
 
@@ -317,7 +313,7 @@ through, so you control the resets from the pins. In ``func`` you hold both
 at 0. The scan shift
 simulation (``make scan-shift``, ``scripts/scan_shift_sim.py``) shifts a random
 pattern of the chain length plus 32 bits through every chain of the routed
-netlist, and it passed in run signoff-1. It checks the function of the chains,
+netlist, and it passed in run signoff-12. It checks the function of the chains,
 not their timing.
 
 
@@ -362,8 +358,8 @@ final database after the ECO stage.
 The views stage reads every view back and fails if one does not load: the
 LEF's pins must equal the database's, each model must agree with flat timing
 within 5 ps on one ingress, one egress and one APB path (runs views-1,
-views-2, signoff-4, signoff-6, signoff-7 and signoff-8; on signoff-8's
-final database they agree to 0.00 ps),
+views-2, signoff-4, signoff-6, signoff-7, signoff-8 and signoff-12; on
+signoff-12's final database they agree to 0.01 ps),
 and
 each SDC must read with no unmatched object.
 
@@ -380,24 +376,26 @@ Pin order
 Pending items
 =============
 
-These items stand open after run signoff-8. Every check of the sign-off
-command passes there, also as release 1.1 (``signoff run --release``, 29
-checks with the record), and so do the project's own checks; nothing is
+These items stand open after run signoff-12. Every check of the sign-off
+command passes there, and so do the project's own checks; nothing is
 pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - signoff-8
+     - signoff-12
    * - margins
-     - setup +12.2 ps at SS, hold +3.1 ps at FF, worst slew 289.3 ps of
-       320 ps, port skew 31.1 ps of 50 ps on ``clk``; the block has not
-       been timed flat inside a chip, so hold inside it at your level is
-       not measured
+     - setup +7.4 ps at SS, hold +1.2 ps at FF (on the ``egr_ready`` input),
+       worst slew 292.9 ps of 320 ps, clock-pin slew 51.6 ps of 60 ps at
+       TT, port skew 25.7 ps of 50 ps on ``clk``; the block has not been
+       timed flat inside a chip, so hold inside it at your level is not
+       measured
    * - run history
-     - the stages up to the clock tree are signoff-7's (same content
-       stamps), and the run was stopped once in the ECO's routing and
-       resumed on its build folder
+     - the stages up to detailed routing and fill are signoff-11's (same
+       content stamps, from an empty folder); the ECO stages ran twice, the
+       first attempt being stopped after its threshold-voltage ECO on a hold
+       miss of 58.9 ps, and the clock-tree stage margin (100 ps) was set
+       from signoff-11
    * - bump map
      - the IR-drop figure rests on the bump map described under Power

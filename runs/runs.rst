@@ -408,6 +408,15 @@ route.
      - 0
      - 0 after detailed routing and after the ECO's routing; DRC and LVS pass
      - 20,630 cells final (53.24% placed)
+   * - signoff-12
+     - 6a15686
+     - ECO of signoff-11's routed database with clock-slew reach, a port-register branch and useful skew: SIGNOFF PASS (28 checks); RC correlation pass (mean 2.45%, worst 15.2 ps), stage margins pass with the clock-tree margin at 100 ps
+     - +12.1 ECO estimate, +7.4 extracted, +7.4 sign-off
+     - 0.0 extracted
+     - +5.0 ECO estimate, +3.6 extracted, +1.2 sign-off FF
+     - 0
+     - 0 after the ECO's routing; DRC and LVS pass
+     - 20,640 cells final (53.25% placed)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -439,4 +448,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `rc-calibration-4 <rc-calibration-4.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
 `router-memory-1 <router-memory-1.rst>`_, `signoff-9 and place-6 <signoff-9.rst>`_,
-`tech-setup-2 <tech-setup-2.rst>`_, `signoff-11 <signoff-11.rst>`_.
+`tech-setup-2 <tech-setup-2.rst>`_, `signoff-11 <signoff-11.rst>`_,
+`signoff-12 <signoff-12.rst>`_.

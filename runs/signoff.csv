@@ -4,18 +4,18 @@ scd,bench_latency_cycles,2856
 scd,bench_mode_change_latency_cycles,2948
 scd,bench_slices,3
 scd,block_cycles_bound,660
-scd,cell_area_um2,20629.5
+scd,cell_area_um2,20639.9
 scd,core_area_um2,76002.6
 scd,die_area_um2,78550
 scd,die_aspect,1.98913
 scd,excepted_endpoints,4098
 scd,exceptions,18
-scd,hold_slack_ns,0.000447
+scd,hold_slack_ns,0.001195
 scd,latency_cycles_bound,3740
 scd,max_delays_ns,1
 scd,period_ns,1
-scd,power_mw,181.977
-scd,setup_slack_ns,-0.014406
+scd,power_mw,182.126
+scd,setup_slack_ns,0.007353
 scd,synth_cells,137293
 scd,timed_endpoints,79274
-scd,wire_length_um,1.55909e+06
+scd,wire_length_um,1.55922e+06
