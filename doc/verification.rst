@@ -111,9 +111,11 @@ Mutants
 =======
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic. The bench catches 29 of the first 30 and 18 of the 20 in control
-logic, against bars of 26 and 14. Three mutants survive. Each of them changes
-no behaviour at the ports under stimulus that the interface allows:
+logic. The bench catches 28 of the first 30 and 18 of the 20 in control
+logic, against bars of 26 and 14 (run signoff-12). Four mutants survive. The
+first three change no behaviour at the ports under stimulus that the
+interface allows. The fourth changes only timing under errors, and no run of
+the bench is long and noisy enough to show it:
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +135,14 @@ no behaviour at the ports under stimulus that the interface allows:
      - The core samples the request fields three core cycles after the request
        rises, and APB4 holds ``paddr``, ``pwrite`` and ``pwdata`` stable until
        ``pready``.
+   * - ``sched.dispatch.in_nonzero`` of row 0 of each octet stuck at 1
+     - Row 0 of every octet counts as a row with errors, so the dispatch's
+       flight counts leave less room in the result queues. Every counter,
+       STATUS bit and bench run is unchanged with 3 slices, and so are the
+       2-slice line runs of ``make slices``. A strong line at an input BER
+       of 1.44e-3 over 4,000 blocks shows it as 166 to 430 cycles of credit
+       waits (none without it), but such a run takes about 65 s. A test for
+       it is open.
 
 Netlist checks
 ==============
@@ -140,7 +150,7 @@ Netlist checks
 The sign-off command also proves the layout netlist equivalent to the
 synthesized one (``equiv``) and to the RTL (``rtl``), and runs every bench
 run on both netlists from three random starts and from all ones
-(``gatesim``). All three pass on the clock-tree database of run cts-3, with
+(``gatesim``). All three pass on the final database of run signoff-12, with
 24 of 24 gate-level runs. Both proofs hold ``scan_en`` and ``test_mode`` at
 0, so the chains themselves rest on the scan shift simulation below.
 
