@@ -162,4 +162,13 @@ What stays thin or unchecked
 * The feed analyses (``make ir-feeds``) and ``make margin-classes`` were not
   run on this layout.
 
+Release run
+===========
+
+``signoff run signoff/scd.toml --release`` on the same final database, at
+commit f508690 (records and documents since 091a256), from 20:15 to 20:56
+UTC beside ``.ci/run``: **SIGNOFF PASS**, 29 checks passed with the record
+compared (22 of 22 figures), none failed. This is release 1.2 (git tag
+``v1.2``).
+
 The layout picture ``runs/routed.png`` is this run's final database.

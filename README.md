@@ -34,7 +34,9 @@ LVS are clean, clock-pin slew is 51.6 ps and port skew 25.7 ps, the RC
 correlation has a mean of 2.45% and no path more than 20 ps optimistic
 (worst 15.2 ps), and the stage margins hold with the worst endpoints at
 +229.3, +114.1 and +30.2 ps against 256, 100 and 58 ps. Its figures are
-recorded by `signoff run --record` (`runs/signoff.csv`).
+recorded by `signoff run --record` (`runs/signoff.csv`), and its release
+run (`signoff run --release` on the same final database at f508690) passed
+29 checks with the record compared: release 1.2 (git tag `v1.2`).
 
 The RTL before 6a15686 was signed off by run signoff-8 (runs/signoff-8.rst)
 and released as 1.1 (git tag `v1.1`, commit 233d160, `signoff run
@@ -71,7 +73,7 @@ on their typical-only views, so paths through them are estimates.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff-12 |
 | RC correlation | mean within 5%, no path over 20 ps optimistic | mean 2.45%, **0 paths** over 20 ps (worst 15.2 ps), **pass**, with the block's factors in `flow/rc_calibration.tcl` and the kit's RC in the technology set-up | signoff-12, `make correlate` |
 | stage margins | no endpoint over 15 ps optimistic with the margin | 256, 100 and 58 ps: **pass** (worst +229.3, +114.1, +30.2 ps); the clock-tree margin was set from signoff-11, whose stages signoff-12 shares | signoff-12, `make correlate` |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | signoff-12 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, and as release 1.2 with `--release`, 29 checks with the record | signoff-12 |
 
 ## Closed and open
 
@@ -205,9 +207,10 @@ their start on a machine with less; every other stage measured stays under
     make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
                           # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 
-`.ci/run`, which runs `make -j3 test`, took 20.7 minutes from a clean clone
-of commit 233d160 on this machine (beside a sign-off run), with an empty
-build folder and only PATH and an empty HOME in its environment, and passed;
+`.ci/run`, which runs `make -j3 test`, took 16.9 minutes from a clean clone
+of commit f508690 on this machine (beside a release run of the sign-off
+command), with an empty build folder and only PATH and an empty HOME in its
+environment, and passed;
 it ran the top-level bench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the GF table and
 four-state checks, the flow through placement, `signoff run --early` on the
