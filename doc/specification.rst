@@ -926,9 +926,8 @@ one such buffer, placed at the centre of two clock gates and a delay buffer
 far apart, left a gate pin at 73.9 ps at TT. On the extracted wires, the ECO
 stage gives every register clock pin still over 55 ps at the slow corner a
 clock buffer beside it, and the clock pins of the same net within 15 um move
-to that buffer too. In signoff-11 only the slow pin moved, and two pins left
-at the end of the same branch read 91.6 ps at TT once the net was routed
-again. The constraints are read again once the tree is built, so that the
+to that buffer too, because the leaf net is routed again and can leave them
+slower than before. The constraints are read again once the tree is built, so that the
 port budgets count from the mean register arrival, and setup and hold are then
 repaired at both corners.
 
@@ -943,10 +942,9 @@ therefore moves each port register that is clocked more than 40 ps after the
 mean at either corner onto a branch of its own: a ``BUFx24`` beside the
 driver of its leaf's input net, fed from that driver's own input, and behind
 it one new ``BUFx16f`` leaf for each old leaf, at the centre of the registers
-that it takes. The level-6 net keeps its pins and its wires. A first trial
-hung the new leaves on that net instead. Routed, its far leaf inputs then saw
-245 ps of slew, and the ``egress.fifo`` registers left on them missed hold by
-up to 59 ps against the moved registers.
+that it takes. The level-6 net keeps its pins and its wires, because new
+loads on it would slow its far leaves once it is routed again (run
+signoff-12).
 
 The ECO stage also uses useful skew where sizing alone falls short. A register
 whose setup slack is still under 15 ps after the ECO's sizing gets a

@@ -122,14 +122,10 @@ proc port_arrivals {} {
 }
 
 # Give each slow register clock pin a buffer beside it
-# Sign-off allows 60 ps at the register clock pins at TT. In signoff-2 two clock-gate
-# pins behind one register-branch buffer read 80 and 57 ps at the slow corner on the
-# extracted wires, 74 ps at TT for the first, because the buffer stood between loads
-# far apart. A pin over the target below gets a clock buffer of its own beside it, so
-# that the long wire ends at a buffer input. The clock pins of the same net within
-# PD_ECO_CLOCK_REACH um of it move to that buffer too: they hang on the same far branch,
-# and in signoff-11 two of them, left on the leaf net, read 93 ps once its wires were
-# routed again without the third.
+# A pin over PD_ECO_CLOCK_SLEW on the extracted wires gets a clock buffer of its own, so
+# that its long branch ends at a buffer input. The pins of the same net within
+# PD_ECO_CLOCK_REACH um move with it, because the leaf net is routed again and can leave
+# them slower than before.
 set clock_buffer_cell BUFx6f_ASAP7_75t_SL
 set clock_reach [expr {$::env(PD_ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
 set clock_fixes 0
@@ -173,18 +169,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 # Bring the late port registers forward
-# Sign-off holds the port registers' clock arrivals within 50 ps of the mean register
-# arrival at every corner, because the port budgets count from that mean. In signoff-11
-# the egress.egr_data registers hung on the far leaves of clkbuf_6_63__f, whose net
-# spans about 45 um with 20 leaf buffers. Those leaves' inputs saw 160 ps of slew at the
-# slow corner, and the registers read up to 58.2 ps after the mean at the fast corner. A
-# port register later than PD_ECO_PORT_SKEW ps after the mean at either corner moves off
-# its leaf onto a branch of its own: one buffer beside the driver of the leaf's input
-# net, fed from that driver's own input, and behind it one new leaf for each old leaf,
-# at the centre of the registers that it takes. The tree net itself keeps its pins and
-# its wires. A trial that hung the new leaves on that net instead added 8 loads to it,
-# and its far leaves' input slew rose to 245 ps once it was routed again, so that the
-# registers left on them missed hold by up to 59 ps.
+# Sign-off holds the port registers within 50 ps of the mean register arrival at every
+# corner, and the tree builder does not see that limit. A port register more than
+# PD_ECO_PORT_SKEW ps after the mean at either corner moves to a branch of its own: a
+# buffer beside the driver of its leaf's input net, fed from that driver's input, with
+# one new leaf for each old leaf at the centre of its registers. The tree net keeps its
+# pins, because new loads on a long tree net slow its far leaves once it is routed again.
 set branch_cell BUFx24_ASAP7_75t_SL
 set leaf_cell BUFx16f_ASAP7_75t_SL
 set dbu [$block getDbUnitsPerMicron]
@@ -314,17 +304,12 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(PD_ECO_SETUP_MARGIN) \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 # Clock the registers that still miss setup later
-# In signoff-11 sched.flipq.head_position[25] and [21] missed by up to 14.4 ps after
-# sizing, 6.2 and 4.4 ps worse than this stage's estimates. Their clock arrived 48.5 ps
-# before that of the launching register, on the other half of the tree, and the paths
-# that they launch had over 600 ps to spare. An endpoint still under PD_ECO_SKEW_SLACK
-# gets a delay buffer in front of its register's clock pin (about 30 ps at the slow
-# corner and 17 ps at the fast one), when the paths that the register launches keep
-# PD_ECO_SKEW_LAUNCH_SLACK ps and its D input keeps PD_ECO_SKEW_HOLD_SLACK ps of hold
-# slack. Registers on port paths keep their clock, because the port budgets count from
-# the mean arrival. The hold repair after it mends the other inputs, such as the scan
-# input, and may cost setup elsewhere (a trial fell from +12.1 to +3.7 ps with 120 hold
-# buffers), so the two steps run again while new endpoints fall under the threshold.
+# An endpoint under PD_ECO_SKEW_SLACK ps after sizing gets a delay buffer before its
+# register's clock pin (about 30 ps at SS and 17 ps at FF), when the register's own paths
+# keep PD_ECO_SKEW_LAUNCH_SLACK ps and its D input PD_ECO_SKEW_HOLD_SLACK ps of hold
+# slack. The threshold covers what the routed wires lose against these estimates. Port
+# registers keep their clock. The hold repair after each round keeps the setup margin,
+# and the rounds repeat while new endpoints fall under the threshold.
 set skew_cell BUFx2_ASAP7_75t_R
 set skewed 0
 array set skew_tried {}
