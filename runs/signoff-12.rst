@@ -171,4 +171,8 @@ UTC beside ``.ci/run``: **SIGNOFF PASS**, 29 checks passed with the record
 compared (22 of 22 figures), none failed. This is release 1.2 (git tag
 ``v1.2``).
 
+Commit bf66005 shortens three comments in ``flow/eco.tcl`` and changes no
+command. Its content stamp differs, so the next ``make`` runs the ECO
+stages again from signoff-11's routed database.
+
 The layout picture ``runs/routed.png`` is this run's final database.

@@ -23,7 +23,8 @@ The current RTL is signed off by run signoff-12 (runs/signoff-12.rst):
 **SIGNOFF PASS**, 28 checks passed and none failed, with both correlations
 passing in the same `make signoff`. signoff-12 is `make -j4 signoff
 SIGNOFF_FLAGS=--record` on the flow of commit 55b419f, with the stage
-margins of 091a256. Its stages up to detailed routing and fill are those
+margins of 091a256 (later commits change documents and, at bf66005, comments
+in `flow/eco.tcl` only). Its stages up to detailed routing and fill are those
 of run signoff-11 (runs/signoff-11.rst), which ran from an empty folder on
 88a82c8 and failed slack and clocks; its ECO stages ran again with three
 changes: clock-slew buffers take the near pins of the same branch, late
