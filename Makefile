@@ -3,29 +3,30 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test unit tables bench slices early check-floorplan check-layout scan-shift xprop power-sources ir-feeds correlate margin-classes ci signoff signoff-run clean views
+.PHONY: all test unit tables bench slices early check-floorplan check-layout scan-shift xprop power-sources ir-feeds correlate margin-classes ci signoff signoff-frozen signoff-run clean views
 
 all: place
 
 include flow/synth.mk
 include flow/pd.mk
 include flow/views.mk
+include eco/eco.mk
 
-# unit benches of the blocks
-unit:
-	tb/unit/run_slice.sh
-	tb/unit/run_tables.sh
-	tb/unit/run_core.sh
-	tb/unit/run_data.sh
-	tb/unit/run_apb.sh
+# unit benches of the blocks, on the RTL with the ECO
+unit: $(ECO_DESIGN)
+	cd $(ECO_SRC) && tb/unit/run_slice.sh
+	cd $(ECO_SRC) && tb/unit/run_tables.sh
+	cd $(ECO_SRC) && tb/unit/run_core.sh
+	cd $(ECO_SRC) && tb/unit/run_data.sh
+	cd $(ECO_SRC) && tb/unit/run_apb.sh
 
 # every entry of the GF tables, which coverage leaves out
 tables:
 	tb/unit/run_tables.sh
 
-# top-level bench, coverage and mutants through the sign-off command
-bench:
-	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+# top-level bench, coverage and mutants of the RTL with the ECO, through the sign-off command
+bench: $(ECO_DESIGN)
+	signoff run signoff/scd_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff/bench
 
 # top-level bench built with 2 slices: block time and latency of continuous lines, mode changes
 slices:
@@ -46,15 +47,16 @@ check-floorplan: place
 
 # floorplan, scan and SLVT targets of the final layout
 check-layout: finish
-	CHECK_ODB=build/scd/final.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(PD_FINAL_ODB) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # shift through every chain of the final netlist
 scan-shift: finish
-	python3 scripts/scan_shift_sim.py build/scd/final.v
+	python3 scripts/scan_shift_sim.py $(PD_FINAL_NETLIST)
 
-# no control output unknown after reset, in four-state simulation
-xprop:
-	scripts/xprop_sim.sh
+# no control output unknown after reset, in four-state simulation, on the RTL with the ECO
+XPROP_DESIGN ?= $(ECO_DESIGN)
+xprop: $(XPROP_DESIGN)
+	XPROP_DESIGN=$(XPROP_DESIGN) scripts/xprop_sim.sh
 
 # feed points of the IR-drop check, from the bumps over the floorplan's M9 straps
 power-sources: floorplan
@@ -103,17 +105,21 @@ margin-classes:
 	env -u MARGIN_TEST_ROUTED_ESTIMATE -u MARGIN_TEST_STAGES \
 		openroad -no_splash -no_init -threads 4 -exit scripts/margin_classes.tcl
 
-# Full sign-off from the committed files to GDS, with the hand-off views
+# Full sign-off from the committed files to GDS, ECO included, with the hand-off views
 # Every check runs, also after another has failed, and the target fails if any of them
 # failed. With -j they run side by side; the sign-off command reads no view, so the
-# views are written beside the checks.
-signoff: gds
-	$(MAKE) --no-print-directory -k views signoff-run check-layout scan-shift xprop correlate
+# views are written beside the checks. signoff-frozen signs off the frozen layout alone.
+signoff: eco-signoff
+
+signoff-frozen: gds
+	$(MAKE) --no-print-directory -k views signoff-run check-layout scan-shift xprop correlate XPROP_DESIGN=design.json
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff-run: gds
-	$(call pd_mem,signoff_run) signoff run signoff/scd.toml $(SIGNOFF_FLAGS) --out build/signoff/scd
+SIGNOFF_CONFIG ?= signoff/scd.toml
+SIGNOFF_OUT ?= build/signoff/scd
+signoff-run: gds synth
+	$(call pd_mem,signoff_run) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # what CI runs
 test: bench tables xprop place early check-floorplan

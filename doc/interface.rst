@@ -572,9 +572,11 @@ Where requests meet
    * - flush and arriving traffic
      - the flush waits until the ingress is between blocks, so a block being
        received completes and is flushed with the others. An ingress out of
-       sync is between blocks, so the flush runs at once. If no beat arrives
-       for |flush_idle_clk| cycles while the flush waits, the partial block is
-       abandoned without a framing count and gives no payload. A framing error
+       sync is between blocks, so the flush runs at once. Once the input
+       buffer has been empty with no beat arriving for |flush_idle_clk|
+       cycles, counted from the last beat and also before the flush is
+       written, a waiting flush abandons the partial block without a framing
+       count, and the block gives no payload. A framing error
        while the flush waits abandons the old block, and the flush waits for
        the block that starts at that beat. The ingress then returns no credit
        and takes no beat from its buffer until STATUS bit 1 falls. Beats sent

@@ -394,9 +394,12 @@ decodable pair is weak), until no valid block remains. Then the flush ends and
 the ingress resumes. The first block after a flush has ``pair_ok = 0``.
 
 A block being received when the flush is written completes first. If its line
-stops, so that no beat arrives for 256 cycles while the flush waits, the
-ingress abandons the block as it would after a framing error, but counts no
-framing error. The abandoned block gives no payload, and the flush goes on. A
+stops while the flush waits, the ingress abandons the block as it would after a
+framing error, but counts no framing error. The line counts as stopped after
+256 cycles in which the input buffer is empty and no beat arrives. The count
+starts at the last beat, also before the flush is written, and cycles in which
+the buffer holds beats do not count, because the sender then holds no credit.
+The abandoned block gives no payload, and the flush goes on. A
 framing error while the flush waits abandons the old block, and the flush
 waits for the block that starts at that beat. *Polmont-SCD interface* gives
 what happens to beats that arrive during and after the flush.
@@ -1037,6 +1040,31 @@ new margin is not independent of the run that set it.
      - +72.5 ps at ``colsyn.eng_done``
      - +48.9 ps at ``sched.dispatch.entry_nonzero[33]`` (-1.2)
      - +12.9 ps at ``sched.dispatch.entry_syndrome[1138]`` (-15.0)
+
+Line-idle ECO
+-------------
+
+The rule of the Flush section by which a line counts as stopped changed after
+the layout was frozen, and the change reaches the layout as an ECO on the
+frozen final database. The RTL in ``rtl/`` is the frozen RTL and still builds
+that database. ``eco/line_idle.patch`` holds the change to the RTL and the
+bench, which make applies to a copy in ``build/eco/src``, and
+``eco/line_idle.tcl`` changes the frozen final database to match it.
+
+The patch adds one clear term to the ingress's count of idle cycles, the
+input buffer holding beats. Every other case keeps the old next state, so the
+next state of each count register becomes its old next state AND
+``buffer_empty``. The script inverts the QN output of
+``ingress.buffer_empty`` once (``INVx2``) and puts an ``AND2x2`` in front of
+the D pin of each of the eight ``ingress.idle_count`` registers. It places
+the nine cells beside their registers with every other cell locked, and the
+flow's ECO routing, threshold-voltage and finishing stages then run on the
+result in ``build/eco``, as they do on the frozen database.
+``signoff/scd_eco.toml`` judges the result with the same limits, against the
+patched RTL and its synthesis, and its ``[frozen]`` table holds the ports,
+pins, outline, clock tree and the place of every cell of the frozen layout.
+``make signoff`` builds the frozen database and then the ECO, and signs off
+the ECO's. ``make signoff-frozen`` signs off the frozen layout alone.
 
 Scan
 ====

@@ -17,6 +17,14 @@ Testbench runs
 The runs are listed in ``tb/runs.txt`` and in ``design.json``. Each has a
 watchdog, and all twelve together simulate in about 5 s.
 
+The bench that the block is signed off with is that of ``tb/`` with
+``eco/line_idle.patch`` applied, together with the RTL of the line-idle ECO
+(see the specification). ``make bench`` and ``make signoff`` build the patched
+copy in ``build/eco/src`` and run it from there. The patch adds the
+``flush_stall`` test to the ``framing`` run, changes the bench's count of a
+stopped line to the rule of the Flush section, and adds a stall case to the
+ingress unit bench. The table describes the patched bench.
+
 .. list-table::
    :header-rows: 1
 
@@ -45,7 +53,15 @@ watchdog, and all twelve together simulate in about 5 s.
        while the cut block arrives, and the rest of the cut block after the
        flush. Every whole block must leave, STATUS bit 1 must fall, and the
        counters must show one framing error for a glitch and one for the rest
-       of a cut block.
+       of a cut block. Last, a flush written during an ingress stall (test
+       ``flush_stall``, also run alone, with ``+credit_delay``): the sender
+       answers each credit 13 cycles late, ``egr_ready`` is low until the
+       ingress stops returning credits inside a block (block 54 at beat 20,
+       the same for every seed tried), the line ends with that block, the
+       flush is written, and ``egr_ready`` rises 1,000 cycles later. The stall
+       lasts 1,124 cycles, and every block must leave whole with no framing
+       error. On the frozen RTL the stalled block is abandoned and the run
+       fails.
    * - ``core_reset``, ``apb_reset``, ``resets``
      - Each reset alone in mid-traffic and both together, at their minimum
        lengths, an access in the first cycle after each reset ends, and the
@@ -174,10 +190,12 @@ Other checks
        The scheduler bench flushes twice on a stopped line (once after it
        stopped, once while the block arrives) and checks that the flush ends
        and every complete block leaves. The ingress bench checks that a
-       waiting flush abandons a stopped block in its first cycle once the line
-       has been idle for 256 cycles, 258 cycles after the last beat, that a
-       pause of 250 cycles does not, and that no block is abandoned without
-       a waiting flush.
+       waiting flush abandons a stopped block in its first cycle once the
+       buffer has been empty with no beat for 256 cycles, 257 cycles after the
+       last beat left the buffer, that a pause of 250 cycles does not, that
+       no block is abandoned without a waiting flush, and that a flush waiting
+       through a 450-cycle stall with the buffer full keeps the block of a
+       sender that answers its credits 13 cycles late.
    * - Four-state reset
      - ``make xprop``
      - Icarus simulation of the RTL from X in every flop and memory word, with

@@ -239,11 +239,12 @@ pd_mem = mkdir -p $(PD_MEM_DIR) && /usr/bin/time -f "$(1): %M kB peak resident, 
 # Run one stage, keeping its log and showing the end of it on failure
 # The third argument names errors that the stage's script catches and recovers from;
 # an error it does not recover from still stops the script. The fourth names the log
-# where a script runs twice, and the fifth sets its environment.
+# where a script runs twice, the fifth sets its environment, and the sixth names a
+# script outside flow/.
 define pd_stage
 	@mkdir -p $(PD_DIR) $(PD_WORK)
 	@echo "pd: $(or $(4),$(1)) from $(PD_NETLIST)"
-	$(call pd_mem,$(or $(4),$(1))) env $(5) QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(or $(2),$(PD_THREADS)) -exit flow/$(1).tcl \
+	$(call pd_mem,$(or $(4),$(1))) env $(5) QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(or $(2),$(PD_THREADS)) -exit $(or $(6),flow/$(1).tcl) \
 		> $(PD_WORK)/$(or $(4),$(1)).log 2>&1 || { tail -30 $(PD_WORK)/$(or $(4),$(1)).log; exit 1; }
 	@if grep "^\[ERROR" $(PD_WORK)/$(or $(4),$(1)).log | grep -v -E "$(or $(3),^$$)"; then exit 1; fi
 	@grep "^$(1):" $(PD_WORK)/$(or $(4),$(1)).log
@@ -289,6 +290,7 @@ $(PD_WORK)/route.sha256: FORCE $(PD_DRT_ODB)
 $(PD_ROUTE_ODB): $(PD_WORK)/route.sha256
 	$(call pd_stage,route_fill,$(PD_ROUTE_THREADS))
 
+ifndef PD_FUNCTION_ECO
 # Extract the routed wires, then repair the last timing misses and route the changed nets
 $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)
 	$(call pd_stamp,$(PD_ECO_INPUTS),$(PD_ECO_SETTINGS))
@@ -296,6 +298,17 @@ $(PD_WORK)/eco.sha256: FORCE $(PD_ROUTE_ODB)
 $(PD_ECO_REPAIR_ODB): $(PD_WORK)/eco.sha256
 	$(call pd_stage,eco_extract)
 	$(call pd_stage,eco)
+else
+# A functional ECO (eco/eco.mk) patches the frozen final database in place of the
+# timing ECO, and the later stages route, extract and finish it as they do the frozen one.
+PD_FUNCTION_ECO_INPUTS := $(PD_FUNCTION_ECO) $(PD_FUNCTION_ECO_STAMP) $(PD_TIMING_INPUTS)
+
+$(PD_WORK)/eco.sha256: FORCE $(PD_FUNCTION_ECO_START)
+	$(call pd_stamp,$(PD_FUNCTION_ECO_INPUTS),PD_FUNCTION_ECO_START=$(PD_FUNCTION_ECO_START))
+
+$(PD_ECO_REPAIR_ODB): $(PD_WORK)/eco.sha256
+	$(call pd_stage,$(basename $(notdir $(PD_FUNCTION_ECO))),,,,PD_FUNCTION_ECO_START=$(PD_FUNCTION_ECO_START),$(PD_FUNCTION_ECO))
+endif
 
 # Route the nets that the ECO changed, in a stage of its own
 $(PD_WORK)/eco_route.sha256: FORCE $(PD_ECO_REPAIR_ODB)

@@ -55,7 +55,7 @@ ORFS_MAKE := make
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_WORK)/$(SYNTH_DESIGN).sha256
 	@echo "synth: $(SYNTH_DESIGN) from $(words $(SYNTH_SOURCES)) files"
 	rm -rf $(SYNTH_WORK)/orfs/$(SYNTH_DESIGN)
-	mkdir -p build/pd/mem && /usr/bin/time -f "synth: %M kB peak resident, %e s" -o build/pd/mem/synth.txt \
+	mkdir -p $(PD_MEM_DIR) && /usr/bin/time -f "synth: %M kB peak resident, %e s" -o $(PD_MEM_DIR)/synth.txt \
 		env -u MAKEFLAGS -u MFLAGS $(ORFS_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_WORK)/orfs/$(SYNTH_DESIGN) \
 		DESIGN_NAME=$(SYNTH_DESIGN) SDC_FILE=$(abspath $(SYNTH_SDC)) VERILOG_FILES="$(abspath $(SYNTH_SOURCES))" NUM_CORES=$(SYNTH_THREADS) \

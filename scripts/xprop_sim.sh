@@ -8,6 +8,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${XPROP_WORK:-$root/build/scanwork/xprop}
 timeout_seconds=${XPROP_TIMEOUT:-1200}
+design=$root/${XPROP_DESIGN:-design.json}
 
 fail() {
   echo "xprop: FAIL $*"
@@ -23,8 +24,8 @@ cell_model="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc
 
 # list the RTL from the design description
 mapfile -t rtl < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-  "$root/design.json") || fail "cannot read design.json"
-[ ${#rtl[@]} -gt 0 ] || fail "design.json lists no RTL"
+  "$design") || fail "cannot read $design"
+[ ${#rtl[@]} -gt 0 ] || fail "$design lists no RTL"
 sources=()
 for file in "${rtl[@]}" model/fakeram7_256x256.sv model/fakeregfile_64x64.sv tb/xprop/scd_xprop_tb.sv; do
   [ -f "$root/$file" ] || fail "$file not found"
