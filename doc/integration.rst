@@ -2,8 +2,15 @@
 Polmont-SCD integration notes
 =============================
 
-Figures on this page come from run signoff-12 (``runs/signoff-12.rst``)
-on the current RTL (commit 6a15686), unless another run is named. That run
+The block is delivered as the frozen layout of run signoff-12 with the
+line-idle ECO (specification, Line-idle ECO), signed off by run signoff-13
+(``runs/signoff-13.rst``): SIGNOFF PASS with ``signoff/scd_eco.toml`` and
+both correlations, setup +7.3 ps at SS, hold +0.4 ps at FF and port skew
+32.0 ps. The ECO adds nine cells and moves none, so the outline, pins, clock
+tree and placement below are those of signoff-12. ``make signoff`` writes the
+ECO's hand-off views into ``build/eco/scd/views``. Other figures on this
+page come from run signoff-12 (``runs/signoff-12.rst``) on the frozen RTL
+(commit 6a15686), unless another run is named. That run
 is ``make signoff`` on the flow of commit 55b419f: its stages up to detailed
 routing and fill are those of run signoff-11, which ran from an empty build
 folder, and its ECO stages ran again with the clock and useful-skew changes
@@ -320,8 +327,9 @@ not their timing.
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/scd/views``, from the
-final database after the ECO stage.
+``make views`` writes the hand-off views of the frozen layout into
+``build/scd/views``, and ``make signoff`` those of the line-idle ECO into
+``build/eco/scd/views``, each from its final database.
 
 .. list-table::
    :header-rows: 1

@@ -128,7 +128,7 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic. The bench catches 28 of the first 30 and 18 of the 20 in control
-logic, against bars of 26 and 14 (run signoff-12). Four mutants survive. The
+logic, against bars of 26 and 14 (runs signoff-12 and signoff-13, the same survivors). Four mutants survive. The
 first three change no behaviour at the ports under stimulus that the
 interface allows. The fourth changes only timing under errors, and no run of
 the bench is long and noisy enough to show it:
@@ -166,7 +166,8 @@ Netlist checks
 The sign-off command also proves the layout netlist equivalent to the
 synthesized one (``equiv``) and to the RTL (``rtl``), and runs every bench
 run on both netlists from three random starts and from all ones
-(``gatesim``). All three pass on the final database of run signoff-12, with
+(``gatesim``). All three pass on the final databases of runs signoff-12 and
+signoff-13 (the ECO's, against the patched RTL and its synthesis), each with
 24 of 24 gate-level runs. Both proofs hold ``scan_en`` and ``test_mode`` at
 0, so the chains themselves rest on the scan shift simulation below.
 

@@ -417,6 +417,15 @@ route.
      - 0
      - 0 after the ECO's routing; DRC and LVS pass
      - 20,640 cells final (53.25% placed)
+   * - signoff-13
+     - 6a15686 with the line-idle ECO (631e043)
+     - functional ECO on signoff-12's final database: SIGNOFF PASS (29 checks, frozen included); RC correlation and stage margins pass
+     - +7.3 extracted, +7.3 sign-off
+     - 0.0 extracted
+     - +0.4 sign-off FF
+     - 0
+     - 0 after the ECO's routing; DRC and LVS pass
+     - 20,641 cells final (53.25% placed)
 
 The three overflow figures of grt-probe are for 40%/25%, 30%/15% and 25%/10%
 of routing capacity held in reserve (M2 / M3 to M7). place-4 and later runs
@@ -449,4 +458,4 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
 `router-memory-1 <router-memory-1.rst>`_, `signoff-9 and place-6 <signoff-9.rst>`_,
 `tech-setup-2 <tech-setup-2.rst>`_, `signoff-11 <signoff-11.rst>`_,
-`signoff-12 <signoff-12.rst>`_.
+`signoff-12 <signoff-12.rst>`_, `signoff-13 <signoff-13.rst>`_.

@@ -8,7 +8,7 @@ payload words to the client framer. It is one flat block, `scd`, in ASAP7 at
 1.0 GHz, with six `fakeram7_256x256` data macros and twelve
 `fakeregfile_64x64` syndrome macros.
 
-![routed layout of run signoff-12: data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/routed.png)
+![routed layout of run signoff-13: data memories along the north edge, syndrome memories along the south edge, ingress pins on the west, egress on the east, APB and scan on the south](runs/routed.png)
 
 The outline is frozen: core 390.960 x 194.400 um, die 395.280 x 198.720 um
 (78,550 um2). Commit 6a15686 changed the RTL after the freeze for two
@@ -19,25 +19,29 @@ dispatch's error flag, which held a 2-slice mixed line at a block time of
 719.5 cycles (now 640.0). The same commit put the kit's RC back into the
 technology set-up and this block's RC factors into `flow/rc_calibration.tcl`.
 
-The current RTL is signed off by run signoff-12 (runs/signoff-12.rst):
-**SIGNOFF PASS**, 28 checks passed and none failed, with both correlations
-passing in the same `make signoff`. signoff-12 is `make -j4 signoff
-SIGNOFF_FLAGS=--record` on the flow of commit 55b419f, with the stage
-margins of 091a256 (later commits change documents and, at bf66005, comments
-in `flow/eco.tcl` only). Its stages up to detailed routing and fill are those
-of run signoff-11 (runs/signoff-11.rst), which ran from an empty folder on
-88a82c8 and failed slack and clocks; its ECO stages ran again with three
-changes: clock-slew buffers take the near pins of the same branch, late
-port registers get a clock branch of their own, and registers still short
-of setup get a delay buffer before their clock pin. Timing is met in both
-modes at every corner (setup +7.4 ps at SS, hold +1.2 ps at FF), DRC and
-LVS are clean, clock-pin slew is 51.6 ps and port skew 25.7 ps, the RC
-correlation has a mean of 2.45% and no path more than 20 ps optimistic
-(worst 15.2 ps), and the stage margins hold with the worst endpoints at
-+229.3, +114.1 and +30.2 ps against 256, 100 and 58 ps. Its figures are
-recorded by `signoff run --record` (`runs/signoff.csv`), and its release
-run (`signoff run --release` on the same final database at f508690) passed
-29 checks with the record compared: release 1.2 (git tag `v1.2`).
+The block is delivered as the frozen layout with one functional ECO, the
+line-idle ECO (commit 631e043, `eco/`). A waiting flush abandoned a block
+whose sender the stalled ingress had held without credits; the ingress now
+counts a stopped line only while its input buffer is empty. The RTL in
+`rtl/` is the frozen RTL and builds the frozen database; `make` applies
+`eco/line_idle.patch` (RTL and bench) to a copy in `build/eco/src`, and
+`eco/line_idle.tcl` adds nine cells to the frozen final database. The result
+is signed off by run signoff-13 (runs/signoff-13.rst) with
+`signoff/scd_eco.toml`: **SIGNOFF PASS**, 29 checks passed and none failed,
+the `frozen` check included (9 cells added, none moved or removed), with
+both correlations passing in the same `make -j4 signoff
+SIGNOFF_FLAGS=--record` at 631e043. Timing is met in both modes at every
+corner (setup +7.3 ps at SS, hold +0.4 ps at FF), DRC and LVS are clean,
+clock-pin slew is 51.5 ps and port skew 32.0 ps, the RC correlation has a
+mean of 2.45% and no path more than 20 ps optimistic (worst 15.2 ps), and
+the stage margins hold with the worst endpoints at +229.3, +114.1 and
++30.2 ps against 256, 100 and 58 ps. Its figures are recorded under
+`scd_eco` in `runs/signoff.csv`.
+
+The frozen layout is that of run signoff-12 (runs/signoff-12.rst), SIGNOFF
+PASS with `signoff/scd.toml` (`make signoff-frozen`), released as 1.2 (git
+tag `v1.2`, commit f508690). signoff-13 rebuilt its ECO stages at bf66005
+and got a byte-identical final database.
 
 The RTL before 6a15686 was signed off by run signoff-8 (runs/signoff-8.rst)
 and released as 1.1 (git tag `v1.1`, commit 233d160, `signoff run
@@ -47,34 +51,34 @@ af3f816 (runs/signoff-5.rst).
 
 ## Targets and results
 
-Figures name their runs (`runs/runs.rst`). signoff-12 figures are the
+Figures name their runs (`runs/runs.rst`). signoff-13 figures are the
 sign-off command's on that run's final database, or the flow's and the
 project's checks' in the same make where marked. Timing of the macros rests
 on their typical-only views, so paths through them are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +7.4 ps at SS in func (`sched.flipq.head_position[25]`), +81.2 ps in shift (the flow's extraction: -15.8 ps before the timing ECO, +7.4 ps after it) | signoff-12 |
-| hold | met | **met** in both modes at every corner: +1.2 ps at FF (the flow's extraction: +3.6 ps after the threshold-voltage ECO) | signoff-12 |
+| core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +7.3 ps at SS in func, +81.2 ps in shift | signoff-13 |
+| hold | met | **met** in both modes at every corner: +0.4 ps at FF (signoff-12: +1.2 ps) | signoff-13 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | strong mode, 3 slices: full rate to 1.44e-3, throttled without loss from 1.46e-3 (RTL before 6a15686, not run again) | ber-sweep |
 | slices | 2 to 4 | 3; with 2 slices (`make slices`): block time 640.0 cycles strong and mixed (mixed before 6a15686: 719.5), 512 weak; latency 3,978 strong and mixed, over its 3,960 bound, since the RTL lacks the first-beat rule | bench (CAP register), `make slices` |
-| instances | 96,000 planned, size bar 144,000 | 137,293 after synthesis (123,640 without buffers and ties), 152,742 placed cells in the final database | signoff-12 |
-| utilization | 53% | 52.99% at the frozen outline, 53.25% placed with taps and repairs (20,640 um2 of cells final) | signoff-12, `make check-layout` |
+| instances | 96,000 planned, size bar 144,000 | 137,194 after synthesis of the patched RTL (123,547 without buffers and ties), 152,751 placed cells in the final database | signoff-13 |
+| utilization | 53% | 52.99% at the frozen outline, 53.25% placed with taps and repairs (20,641 um2 of cells final) | signoff-13, `make check-layout` |
 | outline | 2:1, fixed at RTL freeze | core 390.960 x 194.400 um, die 395.280 x 198.720 um, aspect 1.989 | place-5, `signoff --only lock` |
-| SLVT share | at most 35% | 10.9% of logic cells (16,626 of 152,742) | signoff-12, `make check-layout` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-12 |
-| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 292.9 ps at SS of 320 ps; worst load 19.24 fF of 23.04 fF), every port buffered | signoff-12 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 51.6 ps clock-pin slew at TT (signoff-11: 91.6 ps), port skew 25.7, 24.9 and 24.9 ps at SS, TT and FF on `clk` (signoff-11: up to 58.2 ps), **pass** | signoff-12 |
-| power | | 182.1 mW at SS on the bench's workload, 127.5 mW of it in the memories' models and assumptions | signoff-12 |
-| static IR drop | 2% per rail | 1.47% VDD (9.23 mV at syndrome memory `banks[2]`), 1.32% VSS, **pass** | signoff-12 |
-| scan | full scan, 8 chains | 18,047 SDFH flops in 8 chains of 2,255 or 2,256, 2 lockup latches; the shift simulation passes on the final netlist | signoff-12, `make scan-shift` |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-12 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff-12 |
-| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 2.45%, **0 paths** over 20 ps (worst 15.2 ps), **pass**, with the block's factors in `flow/rc_calibration.tcl` and the kit's RC in the technology set-up | signoff-12, `make correlate` |
-| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 100 and 58 ps: **pass** (worst +229.3, +114.1, +30.2 ps); the clock-tree margin was set from signoff-11, whose stages signoff-12 shares | signoff-12, `make correlate` |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, and as release 1.2 with `--release`, 29 checks with the record | signoff-12 |
+| SLVT share | at most 35% | 10.9% of logic cells (16,626 of 152,751) | signoff-13, `make check-layout` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-13 |
+| slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 292.9 ps at SS of 320 ps; worst load 19.24 fF of 23.04 fF), every port buffered | signoff-13 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 51.5 ps clock-pin slew at TT, port skew 32.0 ps on `clk` (signoff-12: 25.7 ps), **pass** | signoff-13 |
+| power | | 182.1 mW at SS on the bench's workload, 127.5 mW of it in the memories' models and assumptions | signoff-13 |
+| static IR drop | 2% per rail | 1.47% on the worst rail (9.23 mV), **pass**; in signoff-12 1.47% VDD at syndrome memory `banks[2]` and 1.32% VSS | signoff-13 |
+| scan | full scan, 8 chains | 18,047 SDFH flops in 8 chains of 2,255 or 2,256, 2 lockup latches; the shift simulation passes on the final netlist | signoff-13, `make scan-shift` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff-13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff-13 |
+| RC correlation | mean within 5%, no path over 20 ps optimistic | mean 2.45%, **0 paths** over 20 ps (worst 15.2 ps), **pass**, with the block's factors in `flow/rc_calibration.tcl` and the kit's RC in the technology set-up; signoff-13 reads the frozen routed database, which the ECO does not change | signoff-13, `make correlate` |
+| stage margins | no endpoint over 15 ps optimistic with the margin | 256, 100 and 58 ps: **pass** (worst +229.3, +114.1, +30.2 ps); the clock-tree margin was set from signoff-11, whose stages signoff-12 and signoff-13 share | signoff-13, `make correlate` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks with `frozen` (ECO, `signoff/scd_eco.toml`); the frozen layout passed 28 checks and its release run (1.2) 29 | signoff-13, signoff-12 |
 
 ## Closed and open
 
@@ -98,18 +102,31 @@ dispatch are mended (6a15686), with tests that fail on the RTL before it and
 pass after it: the `framing` run with its stopped bursts (6 errors before,
 none after) and the 2-slice mixed line of `make slices` (block time 719.5
 cycles before, 640.0 after). Every check of the sign-off command passes on
-signoff-12, the current RTL's layout, as do the project's check-layout,
-scan-shift, xprop and both correlation checks (RC and stage margins) in the
-same `make signoff`. `signoff/pending` is empty and removed. Every stage
+signoff-13, the ECO's layout, as it did on signoff-12, the frozen layout,
+and so do the project's check-layout, scan-shift, xprop and both
+correlation checks (RC and stage margins) in the same `make signoff`. `signoff/pending` is empty and removed. Every stage
 records its peak memory (`build/pd/mem`), the routing stages check the
 machine's memory before they start, and `make margin-classes` and `make
 ir-feeds` give the stage optimism by cause and the IR drop under sparser
 feeds (runs/signoff-9.rst).
 
+The line-idle ECO is closed: the flush rule as built is stated in the
+specification's Flush section and the interface, the patched bench's
+`framing` run now ends with the `flush_stall` test (sender 13 cycles late,
+a stall of 1,124 cycles), which fails on the frozen RTL and passes on the
+patched one, the ingress unit bench has a full-buffer stall case that does
+the same, and signoff-13 signs the layout off.
+
 Open:
-- Margins on signoff-12 are thin: setup +7.4 ps at SS, hold +1.2 ps at FF
-  on the `egr_ready` input, whose budget counts from the mean register
-  arrival.
+- Margins on signoff-13 are thin: setup +7.3 ps at SS and hold +0.4 ps at
+  FF (signoff-12: +1.2 ps on the `egr_ready` input). The ECO's routing frees
+  every scan-enable net, and the path behind the new hold figure was not
+  read.
+- The `flush_stall` stall falls at the same block and beat for every seed
+  tried, and runs with 3 slices only. The bench's count of a stopped line
+  follows the sender's credits and starts a few cycles after the RTL's.
+- `eco/line_idle.tcl` repeats the locked legalization of `flow/eco.tcl`
+  (about 12 lines), since the frozen flow's scripts are left unchanged.
 - The clock-tree stage margin rose from 85 to 100 ps with signoff-11's
   optimism (+114.1 ps at `sched.dispatch.entry_syndrome`, most of it lost
   between the clock tree and global route). signoff-12 shares signoff-11's
@@ -168,7 +185,8 @@ Open:
 | `constraints/` | SDC by mode (`scd_func.sdc`, `scd_shift.sdc`) with the shared part |
 | `scripts/` | technology set-up, table generator, floorplan, scan, four-state and correlation checks, IR-drop feed points, pin order, BER sweep |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | the line-idle ECO: RTL and bench patch, netlist script, make rules |
+| `signoff/` | sign-off configurations (frozen layout, ECO, shared part) and the locked limits |
 | `doc/` | specification, interface, design-review table, verification, integration notes with the pin order, technology set-up |
 | `runs/` | run table, run records, layout picture |
 
@@ -196,7 +214,7 @@ their start on a machine with less; every other stage measured stays under
     make eco              # then detailed routing of the nets that the repair changed
     make eco-vt           # extraction again, and threshold-voltage swaps only for setup, slew and hold (no wire moves)
     make finish gds       # final database, netlist, DEF, SPEF and GDS
-    make views            # hand-off views in build/scd/views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode
+    make views            # hand-off views in build/scd/views (the ECO's: build/eco/scd/views, by make signoff): GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by mode
     make pin-order        # doc/pin_order.rst from the final database (PIN_ORDER_SOURCE names its run)
     make power-sources    # feed points of the IR-drop check, after the floorplan
     make ir-feeds         # IR drop with each rail fed every 100 um and at the M9 pins' ends only (analysis, not sign-off)
@@ -204,16 +222,18 @@ their start on a machine with less; every other stage measured stays under
     make unit             # unit benches of the blocks
     make ber-sweep        # credit waits of the bench against input BER (runs/ber-sweep.rst)
     make slices           # top-level bench built with 2 slices: continuous lines in each mode and mode changes (not in CI)
+    make eco-src          # the RTL and bench with eco/*.patch, in build/eco/src
+    make eco-gds          # the frozen final database, then the line-idle ECO on it to build/eco/scd/final.gds
     make -j3 test         # what CI runs (the test command)
-    make -j6 signoff      # everything to GDS, then the views, every sign-off check and own script side by side
-                          # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+    make -j6 signoff      # everything to GDS, ECO included, then the views, every sign-off check and own script
+                          # side by side on the ECO's database (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+    make signoff-frozen   # the same on the frozen layout alone
 
-`.ci/run`, which runs `make -j3 test`, took 16.9 minutes from a clean clone
-of commit f508690 on this machine (beside a release run of the sign-off
-command), with an empty build folder and only PATH and an empty HOME in its
-environment, and passed;
-it ran the top-level bench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, the GF table and
+`.ci/run`, which runs `make -j3 test`, took 15.7 minutes from a clean clone
+of commit 631e043 on this machine (beside the ECO's routing), with an empty
+build folder and only PATH and an empty HOME in its environment, and passed;
+it ran the top-level bench of the patched copy, coverage and mutants through
+`signoff run signoff/scd_eco.toml --only lock,design,bench,coverage,mutants`, the GF table and
 four-state checks, the flow through placement, `signoff run --early` on the
 placed database and `scripts/check_floorplan.tcl`. Every stage reruns only
 when the content of its inputs changes. Make `build/` a link to a folder
