@@ -6,7 +6,7 @@ The block is delivered as the frozen layout of run signoff-12 with the
 line-idle ECO (specification, Line-idle ECO), signed off by run signoff-13
 (``runs/signoff-13.rst``): SIGNOFF PASS with ``signoff/scd_eco.toml`` and
 both correlations, setup +7.3 ps at SS, hold +0.4 ps at FF and port skew
-32.0 ps. The ECO adds nine cells and moves none, so the outline, pins, clock
+of 25.7 ps on ``clk``. The ECO adds nine cells and moves none, so the outline, pins, clock
 tree and placement below are those of signoff-12. ``make signoff`` writes the
 ECO's hand-off views into ``build/eco/scd/views``. Other figures on this
 page come from run signoff-12 (``runs/signoff-12.rst``) on the frozen RTL

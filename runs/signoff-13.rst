@@ -99,11 +99,11 @@ Results
      - +7.4 ps
      - +7.3 ps
    * - hold at FF
-     - +1.2 ps
-     - +0.4 ps
-   * - clock-pin slew at TT, port skew
+     - +1.2 ps, ``egr_ready`` to ``egress.word_toggle``
+     - +0.4 ps, the same path
+   * - clock-pin slew at TT, port skew on ``clk`` in func
      - 51.6 ps, 25.7 ps
-     - 51.5 ps, 32.0 ps
+     - 51.5 ps, 25.7 ps (32.0 ps in shift at a scan port register, limit 500 ps)
    * - power at SS, IR drop on VDD
      - 182.1 mW, 1.47%
      - 182.1 mW, 1.47%
@@ -127,9 +127,9 @@ RTL's synthesis), ``rtl`` and ``gatesim`` (24 of 24) pass.
 What stays thin or unchecked
 ============================
 
-* Hold at FF fell from +1.2 to +0.4 ps and port skew rose from 25.7 to
-  32.0 ps. The ECO routing frees every scan-enable net, so wires near them
-  move. The path behind the hold figure was not read in this run.
+* Hold at FF fell from +1.2 to +0.4 ps on the same path (``egr_ready`` to
+  ``egress.word_toggle``). The ECO routing frees every scan-enable net, so
+  wires near them move; why this path lost 0.8 ps was not traced.
 * The stall in ``flush_stall`` falls at the same block and beat for every
   seed tried, and the test runs with 3 slices only.
 * The bench's count of a stopped line starts a few cycles after the RTL's,

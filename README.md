@@ -32,7 +32,7 @@ the `frozen` check included (9 cells added, none moved or removed), with
 both correlations passing in the same `make -j4 signoff
 SIGNOFF_FLAGS=--record` at 631e043. Timing is met in both modes at every
 corner (setup +7.3 ps at SS, hold +0.4 ps at FF), DRC and LVS are clean,
-clock-pin slew is 51.5 ps and port skew 32.0 ps, the RC correlation has a
+clock-pin slew is 51.5 ps and port skew on `clk` 25.7 ps in func, the RC correlation has a
 mean of 2.45% and no path more than 20 ps optimistic (worst 15.2 ps), and
 the stage margins hold with the worst endpoints at +229.3, +114.1 and
 +30.2 ps against 256, 100 and 58 ps. Its figures are recorded under
@@ -59,7 +59,7 @@ on their typical-only views, so paths through them are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV | 1.0 GHz | **met** in both modes at every corner: setup +7.3 ps at SS in func, +81.2 ps in shift | signoff-13 |
-| hold | met | **met** in both modes at every corner: +0.4 ps at FF (signoff-12: +1.2 ps) | signoff-13 |
+| hold | met | **met** in both modes at every corner: +0.4 ps at FF, `egr_ready` to `egress.word_toggle` (signoff-12: +1.2 ps on the same path) | signoff-13 |
 | block time, strong, 3 slices | 512 cycles | 512 | bench `workload` |
 | latency, first tile to first word | 3,076 cycles | 2,856 strong, 2,948 over mode changes | bench `workload`, `modes` |
 | full-rate input BER | | strong mode, 3 slices: full rate to 1.44e-3, throttled without loss from 1.46e-3 (RTL before 6a15686, not run again) | ber-sweep |
@@ -70,7 +70,7 @@ on their typical-only views, so paths through them are estimates.
 | SLVT share | at most 35% | 10.9% of logic cells (16,626 of 152,751) | signoff-13, `make check-layout` |
 | signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; 0 router violations after detailed routing and after the ECO's routing; DRC **pass**, LVS **pass** (0 open nets) | signoff-13 |
 | slew and capacitance | Liberty limits | 0 pins over at every corner (worst slew 292.9 ps at SS of 320 ps; worst load 19.24 fF of 23.04 fF), every port buffered | signoff-13 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 51.5 ps clock-pin slew at TT, port skew 32.0 ps on `clk` (signoff-12: 25.7 ps), **pass** | signoff-13 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 51.5 ps clock-pin slew at TT, port skew 25.7, 24.9 and 24.9 ps at SS, TT and FF on `clk` in func (as signoff-12), **pass**; the command's figure of 32.0 ps is shift mode at a scan port register (limit 500 ps there) | signoff-13 |
 | power | | 182.1 mW at SS on the bench's workload, 127.5 mW of it in the memories' models and assumptions | signoff-13 |
 | static IR drop | 2% per rail | 1.47% on the worst rail (9.23 mV), **pass**; in signoff-12 1.47% VDD at syndrome memory `banks[2]` and 1.32% VSS | signoff-13 |
 | scan | full scan, 8 chains | 18,047 SDFH flops in 8 chains of 2,255 or 2,256, 2 lockup latches; the shift simulation passes on the final netlist | signoff-13, `make scan-shift` |
@@ -119,9 +119,10 @@ the same, and signoff-13 signs the layout off.
 
 Open:
 - Margins on signoff-13 are thin: setup +7.3 ps at SS and hold +0.4 ps at
-  FF (signoff-12: +1.2 ps on the `egr_ready` input). The ECO's routing frees
-  every scan-enable net, and the path behind the new hold figure was not
-  read.
+  FF on the `egr_ready` input to `egress.word_toggle` (signoff-12: +1.2 ps on
+  the same path), whose budget counts from the mean register arrival. The
+  ECO's routing frees every scan-enable net, so wires near them move; why
+  this path lost 0.8 ps was not traced.
 - The `flush_stall` stall falls at the same block and beat for every seed
   tried, and runs with 3 slices only. The bench's count of a stopped line
   follows the sender's credits and starts a few cycles after the RTL's.
